@@ -1,0 +1,288 @@
+==========================
+PLYWOOD-BDD Design Plan
+==========================
+
+PLYWOOD-BDD finds Bragg disks in the hit stream of an event-driven 4D-STEM camera. Each hit adds a
+programmable 7 x 7 signed template into a rolling window of the 256 x 256 frame, every completed row
+is scanned for local maxima above a threshold, and each maximum leaves the chip as a sub-pixel
+centroid record. The chip is built flat as one level, ``plywood``, in IHP SG13G2 with a 72-pad ring,
+ten two-port SRAMs and about 31,000 standard cells as placed. Its behaviour at the ports and
+registers is given in the PLYWOOD-BDD Interface Specification. This plan is the specification of the
+implementation: its structure, clocking, floorplan, budgets and sign-off.
+
+1 Data flow
+===========
+
+Data flows from west to east. The units and the clock each runs on are listed below in the order a
+hit passes them.
+
+.. table:: Units
+
+   ======================  ========  =========================================================
+   Unit                    Clock     Function
+   ======================  ========  =========================================================
+   input interface         io_clk    input bus, registered ``hit_ready``
+   hit FIFO                both      256 x 18-bit words in a two-port SRAM, Gray pointers
+   row sequencer           core_clk  word decode, frame state, drain control, credits, markers
+   configuration           core_clk  programmed and working copies, flags, read-back
+   scatter lanes (2)       core_clk  template rows into column-pair requests
+   bank crossbar           core_clk  lane and drain requests to banks, drain bus assembly
+   accumulator banks (8)   core_clk  two-port SRAM, read-modify-write with forwarding
+   maximum filter          core_clk  3 x 3 peak rule on ``FILTER_WIDTH`` pixels a slot
+   centroid unit           core_clk  moments and two dividers into 8.4 positions
+   record packer           core_clk  only writer of the peak FIFO
+   peak FIFO               both      256 x 32-bit records in a two-port SRAM, Gray pointers
+   output interface        io_clk    two 16-bit words a record, registered ``peak_valid``
+   ======================  ========  =========================================================
+
+The sequencer takes one word from the hit FIFO at a time. Configuration words take one cycle. A hit
+at row ``y`` takes ``ceil(n / 2)`` cycles for ``n`` active template rows. Before it is scattered,
+every row up to ``y - 5`` is drained, because a hit touches rows ``y - 3`` to ``y + 3`` and the drain
+of row ``R`` reads rows ``R - 1`` to ``R + 1``. An end of frame drains the remaining rows. Read-backs,
+frame ends and the threshold of a new frame travel as markers down the drain path behind the rows
+drained before them, so that the record packer writes every record in stream order.
+
+2 Accumulator
+=============
+
+2.1 Layout
+----------
+
+The accumulator is a 16-row rolling window of the frame, 16 bits a pixel, in eight banks of
+256 x 32 bits. Pixel ``(r, c)`` lives in bank ``((c >> 1) + 4r) mod 8`` at address
+``16 * (r mod 16) + (c >> 4)``, in the low half of the word for even ``c``. A template row covers
+columns ``x - 3`` to ``x + 3``, which always fall in four consecutive column pairs and so in four
+consecutive banks. The next row is rotated by four banks, so the two lanes, which take adjacent
+template rows in the same cycle, never meet at a bank. A row segment of 16 pixels is one word in each
+of the eight banks at one address, which is what a drain reads in one slot.
+
+The window holds 16 rows, and at most nine are live: while a hit at row ``y`` is scattered, rows
+``y - 5`` to ``y + 3`` can hold data, since rows up to ``y - 6`` were cleared by their last drain.
+
+2.2 Bank pipeline
+-----------------
+
+Each bank performs at most one operation a cycle. The operations are add (read-modify-write of two
+pixels), drain (read), drain with clear (read, then write zero) and clear (write zero, used after
+reset). Port B reads and port A writes. The timing relative to the read edge ``E`` is as follows.
+
+.. table:: Bank pipeline
+
+   ==============  ===========================================================================
+   Edge or cycle   Action
+   ==============  ===========================================================================
+   before E        request register beside the bank holds operation, address and increments
+   E               port B samples the address
+   E+1             read register captures the SRAM output, with no logic in between; forward
+                   selects, compared one cycle early, are registered
+   E+1 to E+2      operand = result of the operation read at E-1 if its address matches, else
+                   that of the operation read at E-2, else the read register; two 16-bit signed
+                   saturating adds; the result goes to port A
+   E+2             port A writes; result registers shift
+   ==============  ===========================================================================
+
+The operation read at ``E - 2`` writes at edge ``E``, the same edge as this read, and a read and a
+write of one address on one edge give undefined data. The operation read at ``E - 1`` writes after the
+read. Both must be forwarded, and every older write is in the array. This closes the one-cycle loop
+from the result register through the forward select and the adder back to the result register, and
+it allows a drain to start in the cycle after the last scatter operation. The bank pipeline model
+(section 10.1) checks these rules.
+
+2.3 Drain
+---------
+
+A drain of row ``R`` issues 16 segments, and for each segment three slots in the order row ``R - 1``,
+``R``, ``R + 1``. Row ``R - 1`` is read with clear, because this is its last use. Row 255 is also
+read with clear in its own drain, which leaves the window empty at the end of a frame. A row outside
+the frame is a zero slot with no bank access. With ``FILTER_WIDTH`` of 8 each slot is half a segment
+and four banks, and a drain takes 96 slots. The drain bus rotates the bank words by four banks on odd
+rows to put the pixels in column order.
+
+The drain has priority at the banks and keeps the lanes stopped while it runs.
+
+2.4 Drain flow control
+----------------------
+
+Every slot and every marker takes one credit. The sequencer holds ``DRAIN_CREDITS`` credits, the depth
+of the filter's input buffer, and issues a slot only when a credit is free. The filter returns a
+credit each time it pops an entry. The credits cover every slot between the sequencer and the buffer,
+so a segment already issued always has a place, even when the filter stalls on a full peak FIFO while
+the lanes resume. The buffer depth covers the issue-to-buffer latency, so a freely flowing filter
+never stalls the drain.
+
+3 Maximum filter and centroid
+=============================
+
+The filter collects the three lines of each slot and judges a slot when the next one has arrived,
+because the rightmost pixel needs its right neighbour. The last slot of a row is judged at the row's
+end with a zero right neighbour. Its working threshold loads only when the threshold marker of a new
+frame arrives, behind the last row of the previous frame.
+
+A segment of 16 pixels holds at most eight peaks, because no two peaks are adjacent. The centroid
+unit takes one peak a cycle. A slot with more peaks than the three cycles of its segment allow stalls
+the filter. The centroid forms the moments of section 4.3 of the Interface Specification and divides
+them in two pipelined restoring dividers, one quotient bit a step.
+
+4 Clocks, resets and modes
+==========================
+
+The clocks and modes are listed below. The clocks are asynchronous in ``func``.
+
+.. table:: Clocks and modes
+
+   ============  =============  ===========================  ==============
+   Clock         Source         ``func``                     ``shift``
+   ============  =============  ===========================  ==============
+   ``core_clk``  south pad      7.299 ns, setup unc. 0.22    40 ns
+   ``io_clk``    north pad      20 ns, setup unc. 0.5        40 ns
+   ============  =============  ===========================  ==============
+
+Hold uncertainty is 0.05 ns in every mode. Only the two FIFOs, the core's ready flag and the error
+flags cross between the domains. FIFO pointers are Gray coded and pass two-flop synchronizers. Every
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path
+-hold`` on the same path, because the installed timer has no ``-datapath_only``.
+
+``rst_n`` is asserted asynchronously in both domains at once and released through a two-flop
+synchronizer in each. A domain whose clock is stopped through the release stays in reset alone. The
+core domain clears all eight banks after reset (256 cycles) and then raises its ready flag, which
+reaches the I/O domain through a synchronizer and allows ``hit_ready``.
+
+Scan is full scan with four chains at 25 MHz. Chains 0 to 2 hold core-domain flip-flops and chain 3
+the I/O-domain flip-flops, and no chain ends on a synchronizer's first stage. ``test_mode`` bypasses
+the reset synchronizers and opens every clock gate. Clock gates are ``sg13g2_slgcp_1`` behind a
+wrapper, used only on large register groups with a common enable.
+
+5 Memories
+==========
+
+All ten memories are ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um, 0.963 mm2 in all),
+each behind a wrapper. ``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs inactive and the bit
+masks all ones. The figures that shape the design are given below for the slow corner.
+
+.. table:: SRAM figures
+
+   ==========================  ==========  ==========
+   Figure                      Slow        Fast
+   ==========================  ==========  ==========
+   clock to output             5.25-5.55   1.9
+   address and data setup      negative    negative
+   address and data hold       1.03        0.40
+   ==========================  ==========  ==========
+
+Every pin lies on the bottom edge, with data bit 0 at the left end, and the supply pins are vertical
+Metal4, so the macros are placed in R0, MX, MY or R180 only.
+
+6 Throughput
+============
+
+The lanes retire one hit every four core cycles with seven rows, 34.25 M hits/s. The input delivers
+up to 50 M words/s, and the output carries 25 M records/s, one every 5.48 core cycles. A frame
+therefore keeps its hit rate while it makes at most about 0.7 peaks for each hit. Denser frames are
+limited by the output.
+
+The workload figure ``cycles_per_hit`` is the number of core cycles from the first hit accepted to
+the frame-end record, less ``768 / FILTER_WIDTH`` cycles for each row drained, divided by the number
+of hits. The goal is at most 4.1, which leaves 0.1 cycle a hit for the crossings, the pipeline fill at
+the ends of the frame and any gap between scatter and drain. The sparse figure ``drain_cycles`` is
+the number of core cycles for each row drained in a frame with very few hits.
+
+7 Floorplan
+===========
+
+7.1 Die and pad ring
+--------------------
+
+The die is rectangular with its long sides west and east. The platform's pad script sets each pad
+row 140 um inside the die edge (70 um of seal-ring offset and the 70 um bond pad), the pad cells are
+180 um deep, and a 40 um core ring lies inside them, so the die is 720 um larger than the core in
+each direction. The west and east rows each hold 22 pads of 80 um (1,760 um) between 320 um corner
+allowances, so the die must be at least 2,400 um tall.
+
+The core estimate is 1.72 x 1.80 mm, which gives a die of about 2.44 x 2.52 mm. The outline is fixed
+at RTL freeze from the measured cell area so that standard cells and macros fill 52% of the core.
+
+The pads are placed as below. ``io_clk`` sits at mid-north and ``core_clk`` at mid-south.
+
+.. table:: Pads by side
+
+   =====  ===========================================================  ===================
+   Side   Signal pads                                                  Supply pads
+   =====  ===========================================================  ===================
+   West   ``hit_data[15:0]``, ``hit_type[1:0]``, ``hit_valid``,        1 I/O pair
+          ``hit_ready``
+   East   ``peak_data[15:0]``, ``peak_valid``, ``peak_ready``          2 I/O pairs
+   North  ``io_clk``, ``rst_n``, ``status``, ``scan_en``,              1 I/O pair,
+          ``scan_in[1:0]``, ``scan_out[1:0]``                          2 core pairs
+   South  ``core_clk``, ``test_mode``, ``scan_in[3:2]``,               1 I/O pair,
+          ``scan_out[3:2]``                                            3 core pairs
+   =====  ===========================================================  ===================
+
+7.2 Macros
+----------
+
+The eight banks stand in two columns of four on either side of a central spine. In each column they
+form two facing pairs, one bank with its pins down above a 100 um channel and one with its pins up
+below it, and the pairs meet back to back. Each channel holds the two banks' request and read
+registers, adders and forwarding, and opens onto the spine, where the lanes and the crossbar sit at
+the channel mouths. The filter and centroid sit in the spine between the two pairs. The hit FIFO lies
+in the north-west and the peak FIFO in the north-east, pins facing south, with the I/O-side logic and
+the port registers in clusters beside them. The sequencer, configuration and reset logic lie in the
+south. Macros have a 20 um keep-out, and the gaps between the backs of macros are blocked for
+placement.
+
+8 Clock trees
+=============
+
+The core tree starts at the mid-south pad, runs up the spine and branches into the four channels, to
+the filter and centroid and to the FIFOs' core-side ports. The ten SRAM clock pins are balanced with
+the flip-flops, with no intended offset. The skew budget of 0.6 ns is shared as 0.3 ns of tree
+imbalance, 0.15 ns of OCV on the branches below the trunk and 0.15 ns between gated and free branches.
+The SRAM input hold (1.03 ns slow, 0.40 ns fast) is met with delay cells on the pins that flip-flops
+drive directly.
+
+The I/O tree runs from the mid-north pad to the FIFOs' I/O-side ports and the two port-register
+clusters. Insertion is at most 3.5 ns from each pad and skew at most 0.8 ns in the I/O domain.
+
+9 Power grid and timing budgets
+===============================
+
+Standard-cell rails run on Metal1. Metal5 carries horizontal straps, dense over the SRAMs where they
+cross the macros' Metal4 supply pins and sparse over logic. TopMetal1 carries vertical straps and
+TopMetal2 horizontal straps, with a core ring on both. The core is fed from the five core pairs on the
+north and south sides. The chip is estimated at 150 mW, 125 mA at 1.2 V, so the static drop budget of
+3% is 36 mV on each rail.
+
+The paths that set the design are given below for the slow corner with 5% OCV.
+
+.. table:: Timing budgets
+
+   ========================================  ===================================================
+   Path                                      Budget
+   ========================================  ===================================================
+   SRAM read data to read register           5.55 ns clock to output leaves about 1.3 ns for
+                                             wire and setup, so no logic
+   read register to write data               under 5 ns of 7.299 ns
+   crossbar and drain bus                    registered at both ends
+   board inputs                              12 ns arrival at 20 ns leaves about 7 ns
+   board outputs                             about 8.9 ns of 12 ns (9.7 ns with OCV)
+   hold at SRAM and board inputs             delay cells, within 8% of cell area
+   ========================================  ===================================================
+
+10 Verification and sign-off
+============================
+
+10.1 Models
+-----------
+
+The bank pipeline reads the accumulator and writes it later, so its ordering rules were model-checked
+before its RTL was written (``make model``, outside CI). The models are described in PLYWOOD-BDD Bank
+Models.
+
+10.2 Testbench and sign-off
+---------------------------
+
+The top-level testbench is written from the Interface Specification and compares every record with
+the reference model. Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and
+``shift`` at the slow, typical and fast corners. The chip is one level, so flat timing across a
+hierarchy does not apply. The project's own scripts measure insertion and skew, utilization,
+hold-buffer area, the scan flush, the four-state reset simulation and current density.
