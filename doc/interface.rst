@@ -96,7 +96,8 @@ first hit of a frame is always accepted. For example, hits at rows 100, 50 and 6
 drop both rows 50 and 60.
 
 An end-of-frame word that follows another end-of-frame word, or comes first after reset, ends an empty
-frame. An empty frame produces a frame-end record with a peak count of zero.
+frame. An empty frame produces a frame-end record with a peak count of zero at once, without judging
+any row, because the accumulator is already zero.
 
 4 Processing
 ============
@@ -175,7 +176,8 @@ Type 11 is never sent. Records leave in the order of the words that caused them,
 - A read-back record leaves after the peaks of every row judged before the read word was processed,
   and before the peaks of any row judged later.
 - A frame-end record follows every peak of its frame. The frame number counts end-of-frame words from
-  zero after reset or after a write of 1 to CONTROL bit 0.
+  zero, so the first frame-end record after reset, or after a write of 1 to CONTROL bit 0, carries
+  frame number 0.
 
 The project's reference model (``model/reference.py``) implements these rules and gives the exact
 record stream for any input word stream.
@@ -221,11 +223,12 @@ After reset the threshold is 32767, so no peak is reported until a lower thresho
 
 Two sticky flags record errors. ORDER is set when a hit is dropped for its row (section 3.2).
 ADDRESS is set by a read or write of an unmapped address and by a write to IDENTIFICATION or
-REVISION. Such a write changes nothing, and such a read returns zero. Writing 1 to a STATUS bit
-clears that flag.
+REVISION. Such a write changes nothing, and such a read returns zero. A read of CONTROL returns zero
+and sets no flag. Writing 1 to a STATUS bit clears that flag.
 
-``status`` is high while either flag is set. It follows a flag change within three ``io_clk``
-cycles.
+``status`` is high while either flag is set. The flags cross into the I/O domain through a
+synchronizer, so ``status`` shows a change at most four ``io_clk`` cycles after the read-back record
+of a later STATUS read has been sent. ``status`` is low while either domain is in reset.
 
 6 Reset
 =======
@@ -237,7 +240,8 @@ of its own clock after ``rst_n`` rises.
 While the core domain is in reset, the input bus accepts nothing. After it leaves reset it clears the
 accumulator, which takes 256 ``core_clk`` cycles, and only then may ``hit_ready`` rise. The words
 and records in flight when ``rst_n`` is asserted are lost. After reset every register holds its reset
-value and the frame number is zero.
+value and the frame number is zero. ``hit_ready`` rises no earlier than 258 ``core_clk`` cycles
+after ``rst_n`` rises, or after ``core_clk`` restarts if it was stopped through the release.
 
 .. table:: Behaviour at the ports during reset
 
@@ -247,8 +251,8 @@ value and the frame number is zero.
    both domains in reset          ``hit_ready``, ``peak_valid`` and ``status`` low
    I/O domain in reset alone      ``hit_ready``, ``peak_valid`` and ``status`` low. The core domain
    (``io_clk`` stopped)           clears the accumulator and then waits for words.
-   core domain in reset alone     ``hit_ready`` and ``peak_valid`` low. The I/O domain runs but
-   (``core_clk`` stopped)         accepts no word and has no record to send.
+   core domain in reset alone     ``hit_ready``, ``peak_valid`` and ``status`` low. The I/O domain
+   (``core_clk`` stopped)         runs but accepts no word and has no record to send.
    core domain clearing           ``hit_ready`` low
    =============================  ================================================================
 

@@ -1,0 +1,28 @@
+# ============================================================================
+# crossings.sdc    Bounds between the clocks and on the reset
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# core_clk and io_clk
+# ----------------------------------------------------------------------------
+# The two clocks come from separate pads with no phase relation, and every path
+# between them ends in a two-flop synchronizer. Bound only the data delay, below
+# one core period, so that the bits of a Gray pointer reach their synchronizer
+# within one capture edge of each other.
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks io_clk]   -to [get_clocks core_clk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks io_clk]
+
+# Hold between unrelated edges has no meaning on these synchronized paths, and the
+# installed timer offers no -datapath_only, so hold is cut on exactly the same paths.
+set_false_path -hold -from [get_clocks io_clk]   -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks io_clk]
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+# rst_n is asynchronous to both clocks. In operation its release is retimed by
+# the reset synchronizer of each domain, and in test mode, where it reaches every
+# flop directly, it is held high through shift. Only the delay from the pad is
+# bounded, and removal is not timed against either clock.
+set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
