@@ -1,0 +1,70 @@
+==============================
+PLYWOOD-BDD Design Review
+==============================
+
+The plan was reviewed against the requirements alone, by working concrete cases through it: ordinary
+operation, limits and mode changes, and budgets. A second review of the plan added R12 to R14, and
+R15 was found during implementation. Each finding is listed below with its failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are
+named by their plusargs, and the bank models are described in PLYWOOD-BDD Bank Models.
+
+.. table:: Review findings
+
+   =====  ==================================================  ========  ==================================================  ==========================================
+   Item   Failing case                                        Severity  Fix                                                 Covered by
+   =====  ==================================================  ========  ==================================================  ==========================================
+   R1     Hit FIFO write pointer 40, read pointer 37. A       serious   No reset by command. ``rst_n`` is the only reset,   ``+test=reset``: ``rst_n`` in mid-traffic,
+          reset of the core domain alone sets the read                  asserted in both domains at once, so the pointers   each domain held in reset alone by
+          pointer to 0, and the core then reads 40 stale                of each FIFO clear together.                        stopping its clock, then a word in the
+          words. A Gray pointer that jumps five bits can be                                                                 first cycle ``hit_ready`` is high
+          caught as any value.
+   R2     A threshold write accepted at edge n and a reset    serious   As R1: no reset is decoded from the bus.            ``+test=reset``, with writes and
+          word at n+1. The I/O side empties the FIFO before                                                                 read-backs around each reset
+          the write is applied, or a reset during the write
+          leaves mixed bits.
+   R3     In ``test_mode`` the core flops see ``rst_n`` and   serious   As R1. In ``test_mode`` every flop sees ``rst_n``   scan flush simulation through all four
+          the I/O domain's reset request. A 0011 flush                  alone, through the synchronizer bypass.             chains (not built yet)
+          through chain 3 clears chains 0 to 2 every fourth
+          cycle.
+   R4     ``set_max_delay -datapath_only`` stops the          serious   ``set_max_delay -ignore_clock_latency`` of 7.0 ns   ``signoff run --early`` in CI, both modes
+          installed timer, so no session reads the SDC.                 with ``set_false_path -hold`` on the same paths.
+   R5     Template centre 50, threshold 40. Hit (10,100),     serious   Template, active rows and threshold are double-     ``+test=config``, writes to all three
+          threshold write 60, end of frame gives no peak,               buffered. The working copy loads at the first hit   within a frame, read back at once and
+          but hit (10,100), hit (16,200), write 60, end of              of each frame.                                      checked against the reference model
+          frame gives one, since rows are judged five rows
+          behind the stream.
+   R6     A peak at (255,200) in the last segment reaches     serious   Frame ends and read requests travel as markers      ``+test=frame_end``: a peak in the last
+          the centroid output after the frame-end record is             down the drain path, and the record packer is the   segment of row 255 with ``peak_ready``
+          written. With ``peak_ready`` low both wait for one            only writer of the peak FIFO.                       low over the end of frame
+          FIFO slot in no stated order.
+   R7     256 rows of 32 hits with 96-cycle drains give 5.5   serious   The figure subtracts ``768 / FILTER_WIDTH`` cycles  ``+test=workload``, ``FIGURE
+          cycles a hit against 4.1, although a hit still                for each row drained.                               cycles_per_hit``
+          retires every four cycles.
+   R8     A 2.3 mm die leaves 1,660 um for 1,760 um of pads   serious   The die is derived from the core, about 2.44 x      floorplan check in CI (pad sides,
+          on the west side and a core smaller than planned.             2.52 mm, and at least 2.40 mm tall.                 outline)
+   R9     0.3 ns of early SRAM tap, 0.15 ns of OCV and 0.27   serious   SRAM pins are balanced with the flops. The budget   clock report script at the slow and fast
+          ns between gated and free branches give 0.72 ns               is tree 0.3, OCV 0.15 and gating 0.15 ns, and the   corners, hold-buffer area script (not
+          of skew against 0.6 ns.                                       SRAM input hold is met with delay cells.            built yet)
+   R10    64 isolated peaks a row need 351 core cycles of     minor     The limit of about 0.7 peaks a hit is stated, and   ``+test=dense``, and the peak rate that
+          output against 304 of core work.                              the workload keeps inside it.                       ``+test=workload`` prints
+   R11    A ceiling of 62,000 cells allows twice the          minor     None. The locked value is a ceiling against gross   cell count at first synthesis and as
+          planned size.                                                 growth; the planned size is tracked by the cells-   placed, in the run records
+                                                                        as-placed figure.
+   R12    Frame 1 threshold 100 with a maximum of 60 at       serious   The first hit of a frame sends the new threshold    ``+test=frame_end``, the threshold case
+          (255,250). The output is stalled, so row 255 is               as a marker down the drain path. The filter loads   with seven rows and with one row
+          not yet judged when a threshold write of 50 and               it only when the marker arrives, behind the last
+          frame 2's first hit load the working copy. The                row of frame 1.
+          60 leaves as a frame 1 peak.
+   R13    A drain issues its last reads and the lanes         serious   Every drain slot and marker takes a credit of the   bank pipeline model (the no-credit and
+          resume. The filter then stalls on a full peak                 filter's input buffer, returned when the filter     credit-leak variants fail),
+          FIFO, scatter reads overwrite the shared read                 pops it, so every slot in flight has a place.       ``+test=drain_stall``
+          registers, and the waiting segments are lost.
+   R14    Hits at rows 100, 50 and 60. Row 50 is dropped,     serious   Each hit is compared with the last accepted hit     bank operations model (the previous-hit
+          but row 60 is not below the previous hit's row,               of the frame. A dropped hit changes nothing, and    variant fails), ``+test=edges`` with the
+          so it is scattered into window rows that belong               the end of frame resets the row.                    100, 50, 60 sequence
+          to live rows.
+   R15    The RTL ties ``scan_out`` to ``test_mode`` AND a    serious   Open. The chain end must pass an AND gate with      ``signoff run --early`` on the stitched
+          constant, which synthesis folds into a tie cell.              ``test_mode`` that synthesis keeps, in the RTL or   database (``output_delay/func`` on
+          A stitched chain end then drives ``scan_out`` in              in the stitch script.                               ``scan_out``)
+          ``func``.
+   =====  ==================================================  ========  ==================================================  ==========================================
