@@ -284,7 +284,7 @@ The throughput of the core is given below for ``core_clk`` at 137 MHz.
    =================================  =========================================================
    hit with n active rows             ``ceil(n / 2)``, so 4 with seven rows
    configuration word                 1
-   row judgement (drain)              ``768 / FILTER_WIDTH``, 48 at the chosen width
+   row judgement (drain)              ``768 / FILTER_WIDTH``, 96 at the chosen width
    =================================  =========================================================
 
 The input delivers up to 50 M words/s and the core retires 34.25 M hits/s with seven rows. A frame

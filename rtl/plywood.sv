@@ -370,8 +370,9 @@ module plywood (
     // Core
     // ------------------------------------------------------------------------
 
+    // Eight pixels a drain slot brings the chip nearest its planned cell count
     plywood_core #(
-        .FILTER_WIDTH  (16),
+        .FILTER_WIDTH  (8),
         .DRAIN_CREDITS (16)
     ) u_core (
         .core_clk   (inner_core_clk),

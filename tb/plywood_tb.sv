@@ -14,8 +14,8 @@ module plywood_tb;
     localparam int STALL_LIMIT        = 20000;
     localparam int CLEAR_CYCLES       = 256;
     localparam int SYNC_STAGES        = 2;
-    // Drain cost is 768 / FILTER_WIDTH, with the chosen FILTER_WIDTH of 16
-    localparam int DRAIN_CYCLES       = 48;
+    // Drain cost is 768 / FILTER_WIDTH, with the chosen FILTER_WIDTH of 8
+    localparam int DRAIN_CYCLES       = 96;
     localparam int FRAME_ROWS         = 256;
 
     localparam logic [3:0] OP_WORD    = 4'd0;
