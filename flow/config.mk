@@ -1,0 +1,89 @@
+# ============================================================================
+# config.mk    ORFS settings for the plywood chip
+# ============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+SRAM        := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME     = plywood
+export DESIGN_NICKNAME = plywood
+export PLATFORM        = ihp-sg13g2
+
+# ============================================================================
+# Design and views
+# ============================================================================
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE      ?= $(PROJECT_DIR)/constraints/func.sdc
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Timing repairs both corners. Synthesis maps against the slow corner, where
+# the timing targets hold.
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# The platform takes the period from the first create_clock in SDC_FILE, which
+# here sits in a sourced part, so the core period is set directly.
+export ABC_CLOCK_PERIOD_IN_PS = 7299
+
+# Without the pads in the list, ABC uses input pads as buffers.
+export DONT_USE_CELLS     = sg13g2_IOPad*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Core estimate 1720 x 1800 um. Each die edge holds the seal ring offset
+# (70 um), the bond pad (70 um) and the pad cell (180 um), and 40 um more are
+# left for the core ring. The core corner is rounded up to 30.24 um, the least
+# common multiple of the 0.48 um site and the 3.78 um row.
+CORE_WIDTH    = 1720
+CORE_HEIGHT   = 1800
+EDGE_TO_CORE  = 360
+outline       = $(shell awk -v w=$(CORE_WIDTH) -v h=$(CORE_HEIGHT) -v e=$(EDGE_TO_CORE) 'BEGIN { \
+                  g = 30.24; o = g * int((e + g - 0.001) / g); \
+                  cw = 0.48 * int(w / 0.48 + 0.5); ch = 3.78 * int(h / 3.78 + 0.5); \
+                  printf "%.2f %.2f %.2f %.2f %.2f %.2f", o, o, o + cw, o + ch, 2 * o + cw, 2 * o + ch }')
+export CORE_AREA = $(wordlist 1,4,$(outline))
+export DIE_AREA  = 0 0 $(wordlist 5,6,$(outline))
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pad_ring.tcl
+export DONT_BUFFER_PORTS   = 1
+export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 20 20
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_pad_taps.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY       = 0.60
+export TNS_END_PERCENT     = 100
+export PRE_RESIZE_TCL      = $(FLOW_DIR)/scan_enable.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The Liberty fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE    = 8
+export CTS_BUF_DISTANCE    = 100
+export HOLD_SLACK_MARGIN   = 0.05

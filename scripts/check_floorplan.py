@@ -1,0 +1,326 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py    Placed design against floorplan and scan targets
+# ============================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+# ----------------------------------------------------------------------------
+# Targets from the plan
+# ----------------------------------------------------------------------------
+SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+UTILIZATION_PCT = 52.0
+KEEP_OUT_UM = 20.0
+BANK_CHANNEL_UM = 100.0
+MIN_DIE_HEIGHT_UM = 2400.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SCAN_CHAINS = 4
+
+
+def bus(name, high, low):
+    return [f"{name}[{i}]" for i in range(high, low - 1, -1)]
+
+
+PAD_SIDES = {
+    "west": {"ports": bus("hit_data", 15, 0) + bus("hit_type", 1, 0) + ["hit_valid", "hit_ready"],
+             "io_pairs": 1, "core_pairs": 0},
+    "east": {"ports": bus("peak_data", 15, 0) + ["peak_valid", "peak_ready"],
+             "io_pairs": 2, "core_pairs": 0},
+    "north": {"ports": ["io_clk", "rst_n", "status", "scan_en"] + bus("scan_in", 1, 0) + bus("scan_out", 1, 0),
+              "io_pairs": 1, "core_pairs": 2},
+    "south": {"ports": ["core_clk", "test_mode"] + bus("scan_in", 3, 2) + bus("scan_out", 3, 2),
+              "io_pairs": 1, "core_pairs": 3},
+}
+MID_SIDE_PORTS = {"io_clk": "north", "core_clk": "south"}
+SUPPLY_PADS = {"sg13g2_IOPadIOVdd": "io", "sg13g2_IOPadIOVss": "io",
+               "sg13g2_IOPadVdd": "core", "sg13g2_IOPadVss": "core"}
+
+# Slot: column, position from the north, pin edge
+SRAM_SLOTS = {
+    "hit_fifo": ("west", 0, "south"), "bank0": ("west", 1, "south"), "bank1": ("west", 2, "north"),
+    "bank2": ("west", 3, "south"), "bank3": ("west", 4, "north"),
+    "peak_fifo": ("east", 0, "south"), "bank4": ("east", 1, "south"), "bank5": ("east", 2, "north"),
+    "bank6": ("east", 3, "south"), "bank7": ("east", 4, "north"),
+}
+PIN_EDGE_ORIENTATIONS = {"south": {"R0", "MY"}, "north": {"MX", "R180"}}
+
+SETTINGS = ["DIE_AREA", "CORE_AREA", "MACRO_PLACE_HALO", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+            "POST_FLOORPLAN_TCL"]
+
+# ----------------------------------------------------------------------------
+# Reporting
+# ----------------------------------------------------------------------------
+failures = []
+
+
+def report(ok, name, detail):
+    print(f"{'PASS' if ok else 'FAIL'}  {name:<22} {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def read_settings(config, overrides):
+    makefile = f"include {config}\nprint:\n" + "".join(f"\t@echo '{name}=$({name})'\n" for name in SETTINGS)
+    result = subprocess.run(["make", "--no-print-directory", "-s", "-f", "-", "print", *overrides],
+                            input=makefile, text=True, capture_output=True)
+    if result.returncode != 0:
+        sys.exit(f"check_floorplan: cannot read {config}: {result.stderr.strip()}")
+    return dict(line.split("=", 1) for line in result.stdout.splitlines() if "=" in line)
+
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+def check_settings(values):
+    die = [float(v) for v in values["DIE_AREA"].split()]
+    core = [float(v) for v in values["CORE_AREA"].split()]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report(height > width and height >= MIN_DIE_HEIGHT_UM, "settings.outline",
+           f"die {width:.2f} x {height:.2f} um, long sides west and east, at least {MIN_DIE_HEIGHT_UM:.0f} um tall")
+    margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    report(min(margins) >= 320.0, "settings.pad_ring", f"core {min(margins):.2f} um or more from the die edge")
+
+    halo = [float(v) for v in values["MACRO_PLACE_HALO"].split()]
+    report(halo == [KEEP_OUT_UM, KEEP_OUT_UM], "settings.keep_out", f"MACRO_PLACE_HALO {values['MACRO_PLACE_HALO']}")
+
+    layers = [values["MIN_ROUTING_LAYER"], values["MAX_ROUTING_LAYER"]]
+    report(all(layer in SIGNAL_LAYERS for layer in layers), "settings.layers",
+           f"signals on {layers[0]} to {layers[1]}")
+
+    hook = values["POST_FLOORPLAN_TCL"]
+    replaces = os.path.isfile(hook) and re.search(r"^\s*scan_replace\b", open(hook).read(), re.M)
+    report(bool(replaces), "settings.scan", f"scan_replace in POST_FLOORPLAN_TCL {hook or '(unset)'}")
+
+
+def check_pad_list(path):
+    listed = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                listed[fields[1]] = fields[0]
+    wrong = [f"{pad_name(port)} on {listed.get(pad_name(port), 'no side')}"
+             for side, target in PAD_SIDES.items() for port in target["ports"]
+             if listed.get(pad_name(port)) != side]
+    report(not wrong, "settings.pad_list", ", ".join(wrong) or f"{len(listed)} pads, sides as planned")
+
+
+def pad_name(port):
+    return "u_pad_" + port.replace("[", "_").replace("]", "")
+
+
+# ----------------------------------------------------------------------------
+# Placed design
+# ----------------------------------------------------------------------------
+def side_of(box, core):
+    if box.yMin() >= core.yMax():
+        return "north"
+    if box.yMax() <= core.yMin():
+        return "south"
+    if box.xMax() <= core.xMin():
+        return "west"
+    if box.xMin() >= core.xMax():
+        return "east"
+    return "core"
+
+
+def check_design(odb, block):
+    um = float(block.getDbUnitsPerMicron())
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    insts = list(block.getInsts())
+    report(die.dy() > die.dx() and die.dy() / um >= MIN_DIE_HEIGHT_UM, "outline",
+           f"die {die.dx() / um:.2f} x {die.dy() / um:.2f} um")
+
+    # Utilization
+    in_core = [inst for inst in insts if inst.getMaster().getType() in ("CORE", "BLOCK")]
+    cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in in_core)
+    utilization = 100.0 * cell_area / (core.dx() * core.dy())
+    needed = cell_area / (UTILIZATION_PCT / 100.0) / um ** 2 / 1e6
+    report(abs(utilization - UTILIZATION_PCT) <= args.utilization_tolerance, "utilization",
+           f"{utilization:.1f}% of the core against {UTILIZATION_PCT:.0f} +/- {args.utilization_tolerance}%"
+           f" ({UTILIZATION_PCT:.0f}% needs a core of {needed:.3f} mm2)")
+
+    # SRAM slots
+    srams = {}
+    for inst in insts:
+        if inst.getMaster().getName() != SRAM:
+            continue
+        name = inst.getName()
+        bank = re.search(r"gen_bank\D*(\d+)", name)
+        slot = "hit_fifo" if "u_hit_fifo" in name else "peak_fifo" if "u_peak_fifo" in name else \
+            f"bank{bank.group(1)}" if bank else name
+        srams[slot] = inst
+    report(sorted(srams) == sorted(SRAM_SLOTS), "sram.count", f"{len(srams)} SRAMs: {', '.join(sorted(srams))}")
+
+    core_center = (core.xMin() + core.xMax()) / 2
+    wrong = []
+    for slot, (column, order, pins) in SRAM_SLOTS.items():
+        inst = srams.get(slot)
+        if inst is None:
+            continue
+        box = inst.getBBox()
+        if ((box.xMin() + box.xMax()) / 2 < core_center) != (column == "west"):
+            wrong.append(f"{slot} not in the {column} column")
+        if inst.getOrient() not in PIN_EDGE_ORIENTATIONS[pins]:
+            wrong.append(f"{slot} {inst.getOrient()} with pins not {pins}")
+        if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+            wrong.append(f"{slot} {inst.getPlacementStatus()}")
+        above = [s for s, (c, o, _) in SRAM_SLOTS.items() if c == column and o == order - 1 and s in srams]
+        if above and srams[above[0]].getBBox().yMin() < box.yMax():
+            wrong.append(f"{slot} not below {above[0]}")
+    report(not wrong, "sram.slots", ", ".join(wrong) or "columns, order and pin edges as planned")
+
+    # Channels, back gaps and keep-outs
+    blockages = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+    wrong = []
+    for column in ("west", "east"):
+        stack = sorted((o, s) for s, (c, o, _) in SRAM_SLOTS.items() if c == column and s in srams)
+        for (_, upper), (_, lower) in zip(stack, stack[1:]):
+            top, bottom = srams[upper].getBBox(), srams[lower].getBBox()
+            gap = (top.yMin() - bottom.yMax()) / um
+            if SRAM_SLOTS[upper][2] == "south" and SRAM_SLOTS[lower][2] == "north":
+                if gap < BANK_CHANNEL_UM:
+                    wrong.append(f"channel {upper}/{lower} {gap:.1f} um")
+            elif SRAM_SLOTS[upper][2] == "north" and SRAM_SLOTS[lower][2] == "south":
+                covered = any(b.xMin() <= top.xMin() and b.xMax() >= top.xMax() and
+                              b.yMin() <= bottom.yMax() and b.yMax() >= top.yMin() for b in blockages)
+                if not covered:
+                    wrong.append(f"back gap {upper}/{lower} not blocked")
+    report(not wrong, "sram.channels", ", ".join(wrong) or f"pin channels {BANK_CHANNEL_UM:.0f} um or more, back gaps blocked")
+
+    keep_out = int(KEEP_OUT_UM * um)
+    intruders = []
+    for inst in insts:
+        if inst.getMaster().getType() != "CORE":
+            continue
+        box = inst.getBBox()
+        for slot, sram in srams.items():
+            halo = sram.getBBox()
+            if (box.xMax() > halo.xMin() - keep_out and box.xMin() < halo.xMax() + keep_out and
+                    box.yMax() > halo.yMin() - keep_out and box.yMin() < halo.yMax() + keep_out):
+                intruders.append(f"{inst.getName()} by {slot}")
+    report(not intruders, "sram.keep_out", ", ".join(intruders[:5]) or f"no cell within {KEEP_OUT_UM:.0f} um of an SRAM")
+
+    # Pads and pins
+    pads = {inst.getName(): inst for inst in insts if inst.getMaster().isPad()}
+    wrong = []
+    for side, target in PAD_SIDES.items():
+        for port in target["ports"]:
+            pad = pads.get(pad_name(port))
+            bterm = block.findBTerm(port)
+            if pad is None or bterm is None:
+                wrong.append(f"{port} has no pad or terminal")
+                continue
+            if side_of(pad.getBBox(), core) != side:
+                wrong.append(f"{pad.getName()} on {side_of(pad.getBBox(), core)}")
+            if side_of(bterm.getBBox(), core) != side:
+                wrong.append(f"terminal {port} on {side_of(bterm.getBBox(), core)}")
+        for kind in ("io", "core"):
+            count = sum(1 for pad in pads.values() if SUPPLY_PADS.get(pad.getMaster().getName()) == kind and
+                        side_of(pad.getBBox(), core) == side)
+            if count != 2 * target[f"{kind}_pairs"]:
+                wrong.append(f"{count} {kind} supply pads on {side}")
+    report(not wrong, "pads.sides", ", ".join(wrong) or "signal pads, terminals and supply pairs as planned")
+
+    wrong = []
+    for port, side in MID_SIDE_PORTS.items():
+        pad = pads.get(pad_name(port))
+        if pad is None:
+            continue
+        row = [p for p in pads.values() if p.getMaster().getType().startswith("PAD") and
+               p.getMaster().getType() != "PAD_SPACER" and side_of(p.getBBox(), core) == side]
+        pitch = (die.dx() - 2 * 320 * um) / len(row)
+        offset = (pad.getBBox().xMin() + pad.getBBox().xMax()) / 2 - (die.xMin() + die.xMax()) / 2
+        if abs(offset) > pitch:
+            wrong.append(f"{port} {offset / um:.0f} um from mid-{side}")
+    report(not wrong, "pads.clocks", ", ".join(wrong) or "io_clk mid-north and core_clk mid-south")
+
+    # Scan
+    flops = [inst for inst in insts if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
+    report(flops and not plain, "scan.flops", f"{len(flops) - len(plain)} scan flops, {len(plain)} without scan "
+           + " ".join(plain[:3]))
+    check_chains(block, [inst for inst in flops if inst.getName() not in plain])
+
+    # Routing layers
+    layers = set()
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT):
+                layers.add(decoder.getLayer().getName())
+    if layers:
+        report(layers <= set(SIGNAL_LAYERS), "routing.layers", f"signal wires on {', '.join(sorted(layers))}")
+    else:
+        print(f"NOTE  {'routing.layers':<22} no signal wires yet, settings judged only")
+
+
+def check_chains(block, scan_flops):
+    def source(iterm):
+        # First driver behind any buffers that placement added
+        while iterm is not None and iterm.getNet() is not None:
+            drivers = [term for term in iterm.getNet().getITerms() if term.isOutputSignal()]
+            if not drivers:
+                return None
+            inst = drivers[0].getInst()
+            if not re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
+                return inst
+            iterm = inst.findITerm("A")
+        return None
+
+    enables = [flop.getName() for flop in scan_flops if flop.findITerm("SCE").getNet() is None]
+    report(not enables, "scan.enable", f"{len(enables)} scan flops with SCE open " + " ".join(enables[:3]))
+
+    # Before stitching, each SCD takes its own flop's Q
+    scan_inputs = {flop.getName(): flop.findITerm("SCD") for flop in scan_flops}
+    sources = {name: source(term) for name, term in scan_inputs.items()}
+    stitched = {name: inst for name, inst in sources.items()
+                if inst is not None and inst.getName() != name and
+                not inst.getMaster().getName().startswith("sg13g2_tie")}
+    if not stitched:
+        if args.chains_required:
+            report(False, "scan.chains", "no chain is stitched")
+        else:
+            print(f"NOTE  {'scan.chains':<22} not stitched yet, {SCAN_CHAINS} chains expected after global placement")
+        return
+    heads = [name for name, inst in stitched.items() if not re.match(r"sg13g2_s?df", inst.getMaster().getName())]
+    report(len(heads) == SCAN_CHAINS and len(stitched) == len(scan_flops), "scan.chains",
+           f"{len(heads)} chains over {len(stitched)} of {len(scan_flops)} scan flops")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+parser = argparse.ArgumentParser(description="Check the placed design against the floorplan and scan targets.")
+parser.add_argument("--odb", required=True)
+parser.add_argument("--config", default="flow/config.mk")
+parser.add_argument("--pads", default="flow/pads.txt")
+parser.add_argument("--set", action="append", default=[], metavar="VAR=VALUE", help="override a flow setting")
+parser.add_argument("--utilization-tolerance", type=float, default=1.0)
+parser.add_argument("--chains-required", action="store_true")
+args = parser.parse_args()
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__), *sys.argv[1:]])
+
+if not os.path.exists(args.odb):
+    sys.exit(f"check_floorplan: {args.odb} not found")
+check_settings(read_settings(os.path.abspath(args.config), args.set))
+check_pad_list(args.pads)
+database = odb.dbDatabase.create()
+odb.read_db(database, args.odb)
+check_design(odb, database.getChip().getBlock())
+
+print(f"check_floorplan: {len(failures)} failed" if failures else "check_floorplan: all passed")
+sys.exit(1 if failures else 0)
