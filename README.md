@@ -1,0 +1,75 @@
+# PLYWOOD-BDD
+
+PLYWOOD-BDD is a Bragg disk detector for event-driven 4D-STEM cameras, built in IHP SG13G2. It adds a
+programmable 7 x 7 template into a rolling accumulator window around every electron hit of a 256 x 256
+frame, finds the local maxima above a threshold row by row, and sends each maximum as an 8.4
+sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock, ten two-port SRAMs
+and 72 pads.
+
+<img src="runs/pictures/place_fw8.png" width="360" alt="placed chip, run 2">
+
+The picture shows run 2 (commit e14eee1) after placement: hit FIFO and peak FIFO at the top, the
+eight accumulator banks in two columns with their channels, and the logic in the spine and the south.
+
+**The chip is not signed off.** Only `SIGNOFF PASS` from the `signoff` command counts as sign-off, and
+no whole sign-off run exists yet.
+
+## Targets and measured results
+
+The table gives each target of the specification against the latest measured figure, with the run
+and commit that produced it.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| core clock | 137 MHz (7.299 ns) | WNS +0.576 ns at placement, ideal clocks | run 2, e14eee1 |
+| I/O clock | 50 MHz (20 ns) | WNS +2.517 ns at placement, ideal clocks | run 2, e14eee1 |
+| cycles per hit (workload) | at most 4.1 | 4.007 | `+test=workload`, e14eee1 |
+| row drain | 768 / FILTER_WIDTH | 96.21 cycles (width 8) | `+test=sparse`, e14eee1 |
+| cells as placed | about 31,000 | 37,576 (5,993 buffers, 2,560 ties) | run 2, e14eee1 |
+| utilization | 52% | 55.8% | run 2, e14eee1 |
+| insertion delay | at most 3.5 ns | not measured (no clock tree yet) | |
+| clock skew | 0.6 ns core, 0.8 ns I/O | not measured | |
+| hold buffers | under 8% of cell area | not measured | |
+| static IR drop | 3% per rail | not measured | |
+| DRC, LVS | clean | not run | |
+
+## Status
+
+Closed:
+- Specification (doc/interface.rst, doc/plan.rst), integration notes and the review table R1 to R15
+  with the covering test or run of each finding.
+- Murphi models of the bank operations and the bank pipeline (`make model`), with every rejected rule
+  shown failing.
+- Full-size RTL of every unit with the ten SRAMs, the reference model and the self-checking testbench
+  (ten runs, all passing).
+- Constraints for `func` and `shift`, and the flow through placement on the designed floorplan.
+- `FILTER_WIDTH` set to 8 from the first synthesis (runs/place_filter_width.rst).
+
+Open:
+- Cells as placed stand 21% above the planned 31,000, mostly tie cells and repair buffers.
+- Scan stitching, clock trees, routing, GDS and the whole sign-off run.
+- Review findings R3, R9 and R15 wait for the scan flush simulation, the clock report and the
+  stitched scan outputs.
+
+## Use
+
+The project needs the `signoff` command, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its
+built-in slang reader, OpenROAD, Verilator, KLayout, Python 3 and the IHP SG13G2 PDK in
+`$PDK_ROOT`. `make model` also needs rumur (Debian package).
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs `signoff run signoff/plywood.toml --only lock,design,bench,mutants`, the flow through
+placement, `signoff run --early` on the placed database and the floorplan check. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | builds the testbench in Verilator and runs every run of design.json |
+| `make vectors` | regenerates tests/cases from the reference model |
+| `make model` | runs the two Murphi models (outside CI) |
+| `make place` | synthesis, floorplan and placement in build/flow |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+
+Open items of the sign-off run are listed in signoff/pending.
