@@ -120,7 +120,9 @@ module config_registers (
                 working_template_q[i] <= 8'd0;
             end
         end else begin
-            working_template_q <= programmed_template_q;
+            for (int i = 0; i < 49; i++) begin
+                working_template_q[i] <= programmed_template_q[i];
+            end
         end
     end
 

@@ -22,9 +22,13 @@ module restoring_divider #(
     logic [DIVISOR_BITS-1:0] stage_divisor [4];
     logic [3:0]              partial [5];
 
-    assign remainder[0]     = DIVISOR_BITS'(dividend);
-    assign stage_divisor[0] = divisor;
-    assign partial[0]       = '0;
+    // A procedure, not continuous assignments, drives the first elements,
+    // because Icarus rejects an unpacked array driven both ways.
+    always_comb begin
+        remainder[0]     = DIVISOR_BITS'(dividend);
+        stage_divisor[0] = divisor;
+        partial[0]       = '0;
+    end
 
     for (genvar s = 0; s < 4; s++) begin : gen_step
         logic [DIVISOR_BITS:0]   shifted;
