@@ -47,7 +47,8 @@
       "+test=dense +seed=4",
       "+test=drain_stall +seed=8",
       "+test=random_a +seed=6",
-      "+test=random_b +seed=7"
+      "+test=random_b +seed=7",
+      "+test=model_cases"
     ],
     "defines": ["FUNCTIONAL"],
     "timescale": "1ns/1ps"

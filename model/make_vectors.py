@@ -20,8 +20,8 @@ from reference import (ADDRESS_CONTROL, ADDRESS_IDENTIFICATION, ADDRESS_REVISION
 
 OP_WORD = 0          # 17:16 word type, 15:0 word data
 OP_SYNC = 1          # 24 expected status, 23:0 records received before the check
-OP_RESET = 2         # 25:24 kind, 23:0 first record after the reset
-OP_READY = 3         # 25:24 mode, 23:16 and 15:0 mode arguments
+OP_RESET = 2         # 27:24 kind, 23:0 first record after the reset
+OP_READY = 3         # 27:24 mode, 23:16 and 15:0 mode arguments
 OP_GAPS = 4          # 7:0 chance of an idle cycle before a word, in 256ths
 OP_WAIT = 5          # 23:0 idle io_clk cycles
 OP_MEASURE = 6       # 1:0 figure
@@ -30,18 +30,22 @@ OP_CASE = 7          # 15:0 case number
 RESET_BOTH = 0
 RESET_IO_STOPPED = 1
 RESET_CORE_STOPPED = 2
+RESET_TEST_MODE = 3
+RESET_TEST_STOPPED = 4
 
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_LOW = 2
 READY_TOGGLE = 3
+READY_AFTER_VALID = 4
 
 FIGURE_CYCLES_PER_HIT = 1
 FIGURE_DRAIN_CYCLES = 2
+FIGURE_HIT_FIFO_WORDS = 3
 
 CORE_PERIOD_NS = 7.299
 IO_PERIOD_NS = 20.0
-DRAIN_CYCLES = 48
+DRAIN_CYCLES = 96
 
 OUTPUT_DIRECTORY = "tests/cases"
 
@@ -102,7 +106,7 @@ class Vectors:
         self.entries.append((OP_READY << 28) | (mode << 24) | (second << 16) | first)
         if mode == READY_HIGH:
             self.record_cost_ns = 2 * IO_PERIOD_NS
-        elif mode == READY_RANDOM:
+        elif mode in (READY_RANDOM, READY_AFTER_VALID):
             self.record_cost_ns = 2 * IO_PERIOD_NS * 256.0 / max(1, 256 - first)
         elif mode == READY_LOW:
             self.budget_ns += first * IO_PERIOD_NS
@@ -326,6 +330,10 @@ def after_reset(vectors, first_read):
     vectors.send([hit(20, 20), hit(20, 21), hit(120, 200), hit(255, 255), end_of_frame()])
     vectors.sync()
 
+    # Leaves ADDRESS set, so that status must fall at the next reset
+    vectors.send([config_write(0x31, 0x01)])
+    vectors.sync()
+
 
 def make_reset():
     vectors = Vectors("reset", "rst_n in mid-traffic and each clock domain in reset alone")
@@ -365,6 +373,35 @@ def make_reset():
     vectors.send(reset_traffic(generator, (0, 255))[:150])
     vectors.reset(RESET_BOTH)
     after_reset(vectors, ADDRESS_REVISION)
+
+    vectors.case("rst_n in mid-traffic, asserted and released in test mode")
+    configure(vectors, disk_template(60, 2.0, 3), 30, 5)
+    vectors.send([end_of_frame()] * 5)
+    vectors.ready(READY_LOW, 300)
+    vectors.send(reset_traffic(generator, (60, 110)))
+    vectors.reset(RESET_TEST_MODE)
+    after_reset(vectors, ADDRESS_STATUS)
+
+    # The wait puts the stop in the drain of row 3, while its 128 peaks pass the
+    # centroid unit one a cycle, so its stages hold results as the reset lands
+    vectors.case("rst_n with core_clk stopped while peaks stream through the centroid unit")
+    configure(vectors, centre_template(100), 50, 1)
+    vectors.ready(READY_HIGH)
+    vectors.send([hit(3, column) for column in range(0, 256, 2)] + [hit(9, 7)])
+    vectors.wait(145)
+    vectors.reset(RESET_CORE_STOPPED)
+    after_reset(vectors, ADDRESS_ROWS)
+
+    # The same stop in test mode, where a core flop that the reset missed keeps its
+    # value. A stale credit shows when the drain buffer fills behind a full peak FIFO.
+    vectors.case("rst_n in test mode with core_clk stopped while peaks stream through the centroid unit")
+    configure(vectors, centre_template(100), 50, 1)
+    vectors.ready(READY_HIGH)
+    vectors.send([hit(3, column) for column in range(0, 256, 2)] + [hit(9, 7)])
+    vectors.wait(145)
+    vectors.reset(RESET_TEST_STOPPED)
+    after_reset(vectors, ADDRESS_THRESHOLD_HIGH)
+    no_credits_case(vectors)
 
     vectors.case("configuration writes just before rst_n")
     vectors.send([config_write(ADDRESS_THRESHOLD_LOW, 0x10), config_write(ADDRESS_ROWS, 0),
@@ -420,6 +457,10 @@ def make_config():
     vectors.send([config_write(ADDRESS_STATUS, 0x02), config_read(ADDRESS_STATUS)])
     vectors.sync()
     vectors.send([end_of_frame(), config_write(ADDRESS_STATUS, 0x03)])
+    vectors.sync()
+
+    vectors.case("CONTROL reads as zero and sets no flag")
+    vectors.send([config_write(ADDRESS_CONTROL, 0x01), config_read(ADDRESS_CONTROL), config_read(ADDRESS_STATUS)])
     vectors.sync()
 
     vectors.case("writes within a frame are read back at once and used from the next frame")
@@ -638,11 +679,11 @@ def make_drain_stall():
 # Random frames with configuration traffic
 # ----------------------------------------------------------------------------
 
-def make_random(name, seed):
-    vectors = Vectors(name, "random frames, templates and register traffic (seed %d)" % seed)
+def make_random(name, seed, sink, title):
+    vectors = Vectors(name, "random frames, templates and register traffic (seed %d), %s" % (seed, title))
     generator = random.Random(seed)
     vectors.gaps(40)
-    vectors.ready(READY_RANDOM, 90)
+    vectors.ready(sink, 90)
 
     for frame in range(4):
         active_rows = generator.choice((1, 3, 5, 7))
@@ -672,6 +713,115 @@ def make_random(name, seed):
     vectors.write()
 
 
+# ----------------------------------------------------------------------------
+# Counterexamples of the bank ordering models
+# ----------------------------------------------------------------------------
+
+def sparse_template(coefficients):
+    template = [[0] * 7 for _ in range(7)]
+    for (i, j), value in coefficients.items():
+        template[i][j] = value
+    return template
+
+
+def order_case(first_row, source):
+    # Hits at row y, 0, 0: the second is dropped and the third must be too,
+    # because it is compared with row y and not with the dropped row 0
+    def run(vectors):
+        vectors.case("hits %d, 0, 0 after a dropped hit (%s)" % (first_row, source))
+        configure(vectors, sparse_template({(3, 3): 64, (6, 3): 64}), 32, 7)
+        vectors.send([hit(first_row, 128), hit(0, 128), hit(0, 128), end_of_frame()])
+        vectors.sync()
+        vectors.send([config_write(ADDRESS_STATUS, 0x01)])
+        vectors.sync()
+    return run
+
+
+def drain_lag_case(vectors):
+    vectors.case("first hit at row 4 drains row 0 only after row 1 is complete (model_drain_lag_four.txt)")
+    configure(vectors, sparse_template({(0, 3): 40}), 32, 7)
+    vectors.send([hit(3, 128), hit(4, 128), hit(4, 128), end_of_frame()])
+    vectors.sync()
+
+
+def window_case(vectors):
+    vectors.case("rows 0 and 8 live at once in separate slots (model_window_eight.txt)")
+    configure(vectors, sparse_template({(0, 3): 64, (6, 3): 64}), 32, 7)
+    vectors.send([hit(3, 128), hit(5, 128), end_of_frame()])
+    vectors.sync()
+
+
+# The first hit drains 36 or more rows, so the hit FIFO fills and the later
+# hits scatter back to back. Three active rows write rows y - 1 and y + 1 every
+# second cycle (result2 forward), one active row writes every cycle (result1
+# forward). Both pixels pass a rail and come back, so a lost or stale add
+# shows in the intensity and the centroid.
+def forward_older_case(vectors):
+    vectors.case("adds two cycles apart through both rails, three rows (model_forward_e1_only.txt, test A)")
+    configure(vectors, sparse_template({(2, 3): 127, (4, 3): -128}), 32, 3)
+    vectors.measure(FIGURE_HIT_FIFO_WORDS)
+    vectors.send([hit(40, 128)] * 300 + [hit(42, 128)] * 300 + [end_of_frame()])
+    vectors.sync()
+
+
+def forward_newer_case(vectors):
+    vectors.case("adds one cycle apart through both rails, one row (model_forward_e1_only.txt, test B)")
+    configure(vectors, sparse_template({(3, 3): -128, (3, 4): 127}), 32, 1)
+    vectors.send([hit(60, 128)] * 300 + [hit(60, 127)] * 300 + [end_of_frame()])
+    vectors.sync()
+
+
+# Rows 0 to 4 need no drain, so a row step brings the write of the last step
+# of one hit next to the first step of the following one: lane 0 then lane 1
+# for a step of one row, lane 0 twice for a step of two. The hits wait in the
+# hit FIFO behind the whole-frame drain of the frame before.
+def forward_lanes_case(vectors):
+    vectors.case("adds one cycle apart from both lanes across row steps (model_forward_e1_only.txt)")
+    configure(vectors, sparse_template({(2, 3): 120, (3, 3): 110, (4, 3): 100}), 32, 3)
+    vectors.send([hit(0, 50), end_of_frame()])
+    words = []
+    for row in (0, 1, 2, 4):
+        words += [hit(row, 200), hit(row, 201)] * 30
+    vectors.send(words + [end_of_frame()])
+    vectors.sync()
+
+
+# 311 isolated peaks against 256 FIFO words, 10 packer entries and 16 drain
+# credits: the drain waits for a credit with hits queued behind it
+def no_credits_case(vectors):
+    vectors.case("peak FIFO full with a drain in flight, hits queued behind it (model_no_credits.txt)")
+    configure(vectors, centre_template(64), 32, 1)
+    vectors.ready(READY_LOW, 4000)
+    words = [hit(row, column) for row in range(2, 21, 2) for column in range(8, 256, 8)]
+    words += [hit(30, 128), hit(40, 100), hit(50, 60), hit(50, 61), end_of_frame()]
+    vectors.send(words)
+    vectors.sync()
+
+
+# More markers than credits, so a leak of one credit a marker stops the drain
+def credit_leak_case(vectors):
+    vectors.case("two whole frames of drains and 29 markers, each returning its credit (model_credit_leak.txt)")
+    configure(vectors, centre_template(64), 32, 7)
+    vectors.send([hit(0, 128), end_of_frame()] + [config_read(ADDRESS_REVISION)] * 20 + [end_of_frame()] * 4
+                 + [hit(0, 128), end_of_frame()])
+    vectors.sync()
+
+
+MODEL_CASES = [order_case(5, "model_previous_hit_read_row.txt"),
+               order_case(6, "model_previous_hit_cleared_row.txt"),
+               order_case(13, "model_previous_hit_live_row.txt"),
+               drain_lag_case, window_case, forward_older_case, forward_newer_case, forward_lanes_case,
+               no_credits_case, credit_leak_case]
+
+
+def make_model_cases(name="model_cases", cases=MODEL_CASES):
+    vectors = Vectors(name, "counterexamples of the bank ordering models as directed cases")
+    vectors.ready(READY_HIGH)
+    for run in cases:
+        run(vectors)
+    vectors.write()
+
+
 def main():
     os.makedirs(OUTPUT_DIRECTORY, exist_ok=True)
     make_workload()
@@ -682,8 +832,9 @@ def main():
     make_frame_end()
     make_dense()
     make_drain_stall()
-    make_random("random_a", 11)
-    make_random("random_b", 12)
+    make_random("random_a", 11, READY_RANDOM, "random peak_ready")
+    make_random("random_b", 12, READY_AFTER_VALID, "peak_ready only after peak_valid")
+    make_model_cases()
     return 0
 
 

@@ -17,6 +17,7 @@ module plywood_tb;
     // Drain cost is 768 / FILTER_WIDTH, with the chosen FILTER_WIDTH of 8
     localparam int DRAIN_CYCLES       = 96;
     localparam int FRAME_ROWS         = 256;
+    localparam int HIT_FIFO_WORDS     = 256;
 
     localparam logic [3:0] OP_WORD    = 4'd0;
     localparam logic [3:0] OP_SYNC    = 4'd1;
@@ -31,10 +32,13 @@ module plywood_tb;
     localparam int READY_RANDOM       = 1;
     localparam int READY_LOW          = 2;
     localparam int READY_TOGGLE       = 3;
+    localparam int READY_AFTER_VALID  = 4;
 
     localparam int RESET_BOTH         = 0;
     localparam int RESET_IO_STOPPED   = 1;
     localparam int RESET_CORE_STOPPED = 2;
+    localparam int RESET_TEST_MODE    = 3;
+    localparam int RESET_TEST_STOPPED = 4;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -76,6 +80,22 @@ module plywood_tb;
 
     always @(posedge io_clk)
         io_cycles <= io_cycles + 1;
+
+    // Rising edges since rst_n last rose; a domain leaves reset on the second
+    int core_release_edges = 0;
+    int io_release_edges   = 0;
+
+    always @(posedge core_clk or negedge rst_n)
+        if (!rst_n)
+            core_release_edges <= 0;
+        else if (core_release_edges < SYNC_STAGES)
+            core_release_edges <= core_release_edges + 1;
+
+    always @(posedge io_clk or negedge rst_n)
+        if (!rst_n)
+            io_release_edges <= 0;
+        else if (io_release_edges < SYNC_STAGES)
+            io_release_edges <= io_release_edges + 1;
 
     // ------------------------------------------------------------------------
     // Design under test
@@ -156,9 +176,13 @@ module plywood_tb;
     int unsigned measure_hits    = 0;
     bit          measure_counting = 1'b0;
     int unsigned measure_peaks   = 0;
+    bit          fifo_counting   = 1'b0;
+    int unsigned fifo_words      = 0;
 
     bit          watch_ready_rise = 1'b0;
     longint      ready_reference;
+    longint      ready_rise_cycles;
+    int          ready_minimum    = SYNC_STAGES + CLEAR_CYCLES;
 
     function automatic int unsigned step_random(input int unsigned state);
         int unsigned value;
@@ -227,6 +251,11 @@ module plywood_tb;
                 output_random = step_random(output_random);
                 return (output_random[15:8] >= ready_first[7:0]);
             end
+            // A sink that raises peak_ready only once it sees peak_valid
+            READY_AFTER_VALID: begin
+                output_random = step_random(output_random);
+                return peak_valid === 1'b1 && (output_random[15:8] >= ready_first[7:0]);
+            end
             READY_LOW: begin
                 if (ready_count >= ready_first) begin
                     ready_mode = READY_HIGH;
@@ -245,16 +274,17 @@ module plywood_tb;
     // Ports are sampled and driven half a cycle from the rising edge, so a transfer at
     // the next rising edge is decided by what is seen here
     always @(negedge io_clk) begin
-        if (rst_n === 1'b0 && (hit_ready !== 1'b0 || peak_valid !== 1'b0 || status !== 1'b0))
-            fail($sformatf("hit_ready %b, peak_valid %b, status %b while rst_n is low", hit_ready, peak_valid,
-                           status));
+        if ((core_release_edges < SYNC_STAGES || io_release_edges < SYNC_STAGES)
+            && (hit_ready !== 1'b0 || peak_valid !== 1'b0 || status !== 1'b0))
+            fail($sformatf("hit_ready %b, peak_valid %b, status %b while the %s domain is in reset", hit_ready,
+                           peak_valid, status, core_release_edges < SYNC_STAGES ? "core" : "I/O"));
 
         if (checking) begin
-            if ($isunknown({hit_ready, peak_valid, status, scan_out}))
+            if ($isunknown({hit_ready, peak_valid, status}) || (test_mode === 1'b0 && $isunknown(scan_out)))
                 fail("unknown value on hit_ready, peak_valid, status or scan_out");
             if (peak_valid === 1'b1 && $isunknown(peak_data))
                 fail("unknown value on peak_data while peak_valid is high");
-            if (scan_out !== 4'h0)
+            if (test_mode === 1'b0 && scan_out !== 4'h0)
                 fail("scan_out is not low with test_mode low");
             if (hold_pending && (peak_valid !== 1'b1 || peak_data !== hold_data))
                 fail($sformatf("word %04h withdrawn before it was taken (peak_valid %b, peak_data %04h)", hold_data,
@@ -285,13 +315,17 @@ module plywood_tb;
             watch_ready_rise = 1'b0;
             if (hit_valid !== 1'b1)
                 fail("no word was waiting on the input bus when hit_ready first rose");
-            if (core_cycles - ready_reference < longint'(SYNC_STAGES + CLEAR_CYCLES))
-                fail($sformatf("hit_ready rose %0d core cycles after the core reset release, before the clear",
-                               core_cycles - ready_reference));
-            $display("[%0t] hit_ready rose %0d core cycles after the core reset release", $time,
-                     core_cycles - ready_reference);
+            if (ready_rise_cycles - ready_reference < longint'(ready_minimum))
+                fail($sformatf("hit_ready rose %0d core_clk edges after the reset release, before the clear",
+                               ready_rise_cycles - ready_reference));
+            $display("[%0t] hit_ready rose %0d core_clk edges after the reset release", $time,
+                     ready_rise_cycles - ready_reference);
         end
     end
+
+    // Core edges counted at the rise itself, not at the next falling io_clk edge
+    always @(posedge hit_ready)
+        ready_rise_cycles = core_cycles;
 
     // ------------------------------------------------------------------------
     // Watchdogs
@@ -329,6 +363,16 @@ module plywood_tb;
         hit_type = value[17:16];
         hit_data = value[15:0];
         hit_valid = 1'b1;
+
+        // The core is held by a long drain, so the words taken until hit_ready falls fill the hit FIFO
+        if (fifo_counting && hit_ready !== 1'b1) begin
+            fifo_counting = 1'b0;
+            $display("FIGURE hit_fifo_words %0d", fifo_words);
+            if (fifo_words < HIT_FIFO_WORDS)
+                fail($sformatf("hit_ready fell after %0d words with the core held, hit FIFO holds %0d", fifo_words,
+                               HIT_FIFO_WORDS));
+        end
+
         while (hit_ready !== 1'b1) begin
             @(negedge io_clk);
             check_stall("a word waits for hit_ready");
@@ -337,6 +381,8 @@ module plywood_tb;
         // Taken at the next rising edge
         last_progress = io_cycles;
         words_sent++;
+        if (fifo_counting)
+            fifo_words++;
         if (measure_counting && value[17:16] == 2'd0) begin
             if (!measure_started && measure_hits == 0) begin
                 measure_started = 1'b1;
@@ -354,8 +400,8 @@ module plywood_tb;
     // Reset sequences
     // ------------------------------------------------------------------------
 
-    task automatic check_outputs_low(input string state, input bit check_status);
-        if (hit_ready !== 1'b0 || peak_valid !== 1'b0 || (check_status && status !== 1'b0))
+    task automatic check_outputs_low(input string state);
+        if (hit_ready !== 1'b0 || peak_valid !== 1'b0 || status !== 1'b0)
             fail($sformatf("hit_ready %b, peak_valid %b, status %b with %s", hit_ready, peak_valid, status, state));
     endtask
 
@@ -363,7 +409,7 @@ module plywood_tb;
         checking = 1'b0;
         rst_n = 1'b0;
         #0.5;
-        check_outputs_low("rst_n low", 1'b1);
+        check_outputs_low("rst_n low");
         have_high_half = 1'b0;
         hold_pending = 1'b0;
     endtask
@@ -393,13 +439,14 @@ module plywood_tb;
         #3.3;
 
         present_next_word(case_position + 1);
+        ready_minimum = SYNC_STAGES + CLEAR_CYCLES;
 
         case (kind)
             RESET_BOTH: begin
                 enter_reset();
                 repeat (5) begin
                     @(negedge io_clk);
-                    check_outputs_low("rst_n low", 1'b1);
+                    check_outputs_low("rst_n low");
                 end
                 #7.7;
                 rst_n = 1'b1;
@@ -419,13 +466,13 @@ module plywood_tb;
                 watch_ready_rise = 1'b1;
                 repeat (300) begin
                     #(core_period_ns * 1.37);
-                    check_outputs_low("io_clk stopped through the release of rst_n", 1'b1);
+                    check_outputs_low("io_clk stopped through the release of rst_n");
                 end
                 leave_reset();
                 io_running = 1'b1;
                 @(negedge io_clk);
             end
-            default: begin
+            RESET_CORE_STOPPED: begin
                 core_running = 1'b0;
                 #4.1;
                 enter_reset();
@@ -433,12 +480,50 @@ module plywood_tb;
                 rst_n = 1'b1;
                 repeat (60) begin
                     @(negedge io_clk);
-                    check_outputs_low("core_clk stopped through the release of rst_n", 1'b0);
+                    check_outputs_low("core_clk stopped through the release of rst_n");
                 end
                 #1.1;
                 core_running = 1'b1;
                 ready_reference = core_cycles;
                 watch_ready_rise = 1'b1;
+                leave_reset();
+                @(negedge io_clk);
+            end
+            default: begin
+                // With test_mode high every flop sees rst_n itself, so both domains leave reset
+                // as it rises and the bank clear starts at once. test_mode falls long before
+                // the clear ends, so that no word is taken in test mode. With core_clk stopped
+                // as well, no edge flushes a core flop that the reset missed.
+                if (kind == RESET_TEST_STOPPED) begin
+                    core_running = 1'b0;
+                    #4.1;
+                end
+                test_mode = 1'b1;
+                #1.9;
+                enter_reset();
+                repeat (3) begin
+                    @(negedge io_clk);
+                    check_outputs_low("rst_n low in test mode");
+                end
+                #6.1;
+                rst_n = 1'b1;
+                if (kind == RESET_TEST_STOPPED) begin
+                    repeat (10) begin
+                        @(negedge io_clk);
+                        check_outputs_low("core_clk stopped through the release of rst_n in test mode");
+                    end
+                    #1.1;
+                    core_running = 1'b1;
+                end
+                ready_reference = core_cycles;
+                ready_minimum = CLEAR_CYCLES;
+                watch_ready_rise = 1'b1;
+                repeat (20) begin
+                    @(negedge io_clk);
+                    check_outputs_low("test_mode high after the release of rst_n");
+                end
+                #2.3;
+                test_mode = 1'b0;
                 leave_reset();
                 @(negedge io_clk);
             end
@@ -507,7 +592,7 @@ module plywood_tb;
         present_next_word(0);
         repeat (4) begin
             @(negedge io_clk);
-            check_outputs_low("rst_n low", 1'b1);
+            check_outputs_low("rst_n low");
         end
         #5.3;
         rst_n = 1'b1;
@@ -529,9 +614,9 @@ module plywood_tb;
                         fail($sformatf("status is %b, expected %b", status, entry[24]));
                 end
                 OP_RESET:
-                    apply_reset(int'(entry[25:24]), 32'(entry[23:0]));
+                    apply_reset(int'(entry[27:24]), 32'(entry[23:0]));
                 OP_READY: begin
-                    ready_mode = int'(entry[25:24]);
+                    ready_mode = int'(entry[27:24]);
                     ready_first = int'(entry[15:0]);
                     ready_second = int'(entry[23:16]);
                     ready_count = 0;
@@ -541,10 +626,15 @@ module plywood_tb;
                 OP_WAIT:
                     repeat (32'(entry[23:0])) @(negedge io_clk);
                 OP_MEASURE: begin
-                    measure_figure = int'(entry[1:0]);
-                    measure_counting = 1'b1;
-                    measure_hits = 0;
-                    measure_peaks = 0;
+                    if (entry[1:0] == 2'd3) begin
+                        fifo_counting = 1'b1;
+                        fifo_words = 0;
+                    end else begin
+                        measure_figure = int'(entry[1:0]);
+                        measure_counting = 1'b1;
+                        measure_hits = 0;
+                        measure_peaks = 0;
+                    end
                 end
                 OP_CASE:
                     case_number = int'(entry[15:0]);
