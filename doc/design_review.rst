@@ -57,11 +57,11 @@ named by their plusargs, and the bank models are described in PLYWOOD-BDD Bank M
           60 leaves as a frame 1 peak.
    R13    A drain issues its last reads and the lanes         serious   Every drain slot and marker takes a credit of the   bank pipeline model (the no-credit and
           resume. The filter then stalls on a full peak                 filter's input buffer, returned when the filter     credit-leak variants fail),
-          FIFO, scatter reads overwrite the shared read                 pops it, so every slot in flight has a place.       ``+test=drain_stall``
+          FIFO, scatter reads overwrite the shared read                 pops it, so every slot in flight has a place.       ``+test=drain_stall``, ``+test=model_cases``
           registers, and the waiting segments are lost.
    R14    Hits at rows 100, 50 and 60. Row 50 is dropped,     serious   Each hit is compared with the last accepted hit     bank operations model (the previous-hit
           but row 60 is not below the previous hit's row,               of the frame. A dropped hit changes nothing, and    variant fails), ``+test=edges`` with the
-          so it is scattered into window rows that belong               the end of frame resets the row.                    100, 50, 60 sequence
+          so it is scattered into window rows that belong               the end of frame resets the row.                    100, 50, 60 sequence, ``+test=model_cases``
           to live rows.
    R15    The RTL ties ``scan_out`` to ``test_mode`` AND a    serious   Open. The chain end must pass an AND gate with      ``signoff run --early`` on the stitched
           constant, which synthesis folds into a tie cell.              ``test_mode`` that synthesis keeps, in the RTL or   database (``output_delay/func`` on

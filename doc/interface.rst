@@ -66,7 +66,8 @@ Integration Notes.
 
 A word is transferred on each rising edge of ``io_clk`` at which ``hit_valid`` and ``hit_ready``
 are both high. ``hit_ready`` is driven from a register and may be low in any cycle. The sender must
-hold the word and ``hit_valid`` until the word is transferred. ``hit_type`` selects the meaning of
+hold the word and ``hit_valid`` until the word is transferred. While the core takes no words, the
+input accepts at least 256 words before ``hit_ready`` falls. ``hit_type`` selects the meaning of
 ``hit_data`` as follows.
 
 .. table:: Input word types
@@ -265,8 +266,9 @@ normally.
 
 Each record is sent as two 16-bit words, bits 31:16 first and bits 15:0 second. A word is
 transferred on each rising edge of ``io_clk`` at which ``peak_valid`` and ``peak_ready`` are both
-high. Once ``peak_valid`` is high it stays high, with ``peak_data`` unchanged, until the word is
-transferred. ``peak_valid`` is low while the I/O domain is in reset.
+high. ``peak_valid`` does not wait for ``peak_ready``. Once ``peak_valid`` is high it stays high, with
+``peak_data`` unchanged, until the word is transferred. ``peak_valid`` is low while the I/O domain
+is in reset.
 
 The output carries one record every two ``io_clk`` cycles (25 M records/s). The core can make more,
 in which case the peak FIFO fills and processing stalls. No record is ever lost or reordered by a
@@ -324,4 +326,6 @@ Where two requests can meet on one address or resource, the outcome is given bel
 With ``test_mode`` high every flip-flop sees ``rst_n`` directly, bypassing the reset synchronizers,
 and every clock gate is open. With ``scan_en`` high the four scan chains shift at up to 25 MHz. Chains
 0 to 2 hold the core-domain flip-flops and shift on ``core_clk``. Chain 3 holds the I/O-domain
-flip-flops and shifts on ``io_clk``. ``scan_out`` is forced low while ``test_mode`` is low.
+flip-flops and shifts on ``io_clk``. ``scan_out`` is forced low while ``test_mode`` is low. After a
+test, ``rst_n`` must be asserted with ``test_mode`` low before normal operation, and operation then
+resumes as after any reset.

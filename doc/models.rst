@@ -238,8 +238,9 @@ The models settle the following rules, which the specification must state.
 6 Counterexamples
 =================
 
-Each counterexample is kept as a directed test in ``tests/cases/``, listed
-below, with the words to send, the configuration and the expected records.
+Each counterexample is kept in ``tests/cases/``, listed below, with the words
+to send and what goes wrong. The testbench run ``+test=model_cases`` plays each
+one as a directed case, with its expected records from the reference model.
 
 ===============================================  ============================  ====================================================
 Test input                                       Run                           Sequence found

@@ -41,7 +41,7 @@ Closed:
 - Murphi models of the bank operations and the bank pipeline (`make model`), with every rejected rule
   shown failing.
 - Full-size RTL of every unit with the ten SRAMs, the reference model and the self-checking testbench
-  (ten runs, all passing).
+  (eleven runs, all passing).
 - Constraints for `func` and `shift`, and the flow through placement on the designed floorplan.
 - `FILTER_WIDTH` set to 8 from the first synthesis (runs/place_filter_width.rst).
 
