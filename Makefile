@@ -7,7 +7,7 @@ BUILD       ?= build
 NUM_CORES   ?= 8
 PYTHON      ?= python3
 
-.PHONY: all test model vectors bench flow place signoff clean
+.PHONY: all ci ci-function model vectors bench place clean
 
 all: place
 
@@ -15,6 +15,17 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include scripts/scripts.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The function checks and the flow to placement share no files, so they run
+# side by side; each signoff run gets its own output folder.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-place
+
+ci-function:
+	signoff run signoff/plywood.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-function
 
 clean:
 	rm -rf $(BUILD)/*

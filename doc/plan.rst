@@ -282,7 +282,27 @@ Models.
 ---------------------------
 
 The top-level testbench is written from the Interface Specification and compares every record with
-the reference model. Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and
+the reference model. Its eleven runs cover every line and branch of the RTL. Three mutants of the
+default draw survive, and each is believed equivalent under every reachable state, by the reasoning
+below. No proof of these was completed, because the sign-off command's own proof stayed undecided.
+
+.. table:: Surviving mutants
+
+   ==========================================  ===================================================
+   Mutant                                      Why no test can catch it
+   ==========================================  ===================================================
+   row -1 not masked in the drain of row 0     the drain then reads and clears window slot 15,
+   (``row_sequencer``, ``line_outside``)       which is always zero at that point, because a frame
+                                               end or the bank clear leaves it zero and row 0 is
+                                               drained before any hit at row 5 or above
+   bank 4 write flag of the read stage not     the two release edges of the reset flush it; with a
+   reset (``accumulator_bank``,                stopped clock in test mode it causes one stray write,
+   ``read_write_q``)                           which the bank clear after reset overwrites
+   ``!assembly_busy`` removed from the         a marker never stands between the three lines of a
+   filter's idle test (``maximum_filter``)     slot, so the assembly is never busy when a marker is
+                                               at the head of the buffer
+   ==========================================  ===================================================
+ Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and
 ``shift`` at the slow, typical and fast corners. The chip is one level, so flat timing across a
 hierarchy does not apply. The project's own scripts measure insertion and skew, utilization,
 hold-buffer area, the scan flush, the four-state reset simulation and current density.
