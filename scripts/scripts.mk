@@ -1,0 +1,85 @@
+# ============================================================================
+# scripts.mk    The project's own measurements beside sign-off
+# ============================================================================
+
+SCRIPTS_BUILD   := $(BUILD)/scripts
+SCRIPTS_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/plywood/base
+FINAL_ODB       ?= $(SCRIPTS_RESULTS)/6_final.odb
+
+RESET_NETLIST   ?=
+CLOCK_ODB       ?= $(FINAL_ODB)
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+HOLD_ODB        ?= $(FINAL_ODB)
+UTILIZATION_ODB ?= $(FINAL_ODB)
+IR_FOLDER       ?= $(BUILD)/signoff/plywood/ir
+
+.PHONY: scripts reset-sim clock-report hold-area utilization current-density \
+        scripts-faults check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
+        check-utilization-fault
+
+# ----------------------------------------------------------------------------
+# Measurements
+# ----------------------------------------------------------------------------
+# Each target fails when its figure misses the target or the script cannot
+# run. RESET_NETLIST empty simulates the RTL of design.json.
+
+scripts: reset-sim clock-report hold-area utilization current-density
+
+reset-sim:
+	$(PYTHON) scripts/reset_sim.py --build $(SCRIPTS_BUILD)/reset_sim \
+	  $(if $(RESET_NETLIST),--netlist $(RESET_NETLIST))
+
+clock-report:
+	$(PYTHON) scripts/clock_report.py --odb $(CLOCK_ODB) \
+	  --output $(SCRIPTS_BUILD)/clock_report/clock_report.txt \
+	  $(if $(CLOCK_SPEF_SLOW),--spef-slow $(CLOCK_SPEF_SLOW)) \
+	  $(if $(CLOCK_SPEF_FAST),--spef-fast $(CLOCK_SPEF_FAST))
+
+hold-area:
+	$(PYTHON) scripts/hold_area.py --odb $(HOLD_ODB)
+
+utilization:
+	$(PYTHON) scripts/utilization.py --odb $(UTILIZATION_ODB)
+
+current-density:
+	$(PYTHON) scripts/current_density.py --ir $(IR_FOLDER) --odb $(FINAL_ODB)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each of these passes only when its script fails on a bad input with the
+# expected message. current_density is shown failing on a hand-made file,
+# which is not kept.
+
+# $(1) command, $(2) log, $(3) text the failure must print
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, the bad input passed"; exit 1; fi; \
+	if ! grep -qF '$(3)' $(2); then echo "$@: FAIL, '$(3)' not reported"; exit 1; fi; \
+	echo "$@: FAILS AS EXPECTED (exit $$status)"
+endef
+
+scripts-faults: check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
+                check-utilization-fault
+
+# The status register loses its reset in a copy of the synthesized netlist
+$(SCRIPTS_BUILD)/fault/reset_lost.v: $(SCRIPTS_RESULTS)/1_2_yosys.v
+	@mkdir -p $(dir $@)
+	sed -e '/u_status\.status\$$_DFF_PN0_ /,/);/ s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $< > $@
+	@! cmp -s $< $@ || { echo "reset_lost.v: the edit changed nothing"; exit 1; }
+
+check-reset-sim-fault: $(SCRIPTS_BUILD)/fault/reset_lost.v
+	$(call expect_failure,$(PYTHON) scripts/reset_sim.py --netlist $< --build $(SCRIPTS_BUILD)/fault/reset_sim,$(SCRIPTS_BUILD)/fault/reset_sim.log,status not at its reset value 0)
+
+# The placed database has no clock tree and no hold buffers
+check-clock-report-fault:
+	$(call expect_failure,$(PYTHON) scripts/clock_report.py --odb $(SCRIPTS_RESULTS)/3_place.odb --output $(SCRIPTS_BUILD)/fault/clock_report/clock_report.txt,$(SCRIPTS_BUILD)/fault/clock_report.log,has no built clock tree)
+
+check-hold-area-fault:
+	$(call expect_failure,$(PYTHON) scripts/hold_area.py --odb $(SCRIPTS_RESULTS)/3_place.odb,$(SCRIPTS_BUILD)/fault/hold_area.log,has no clock tree)
+
+# The floorplan database holds cells that are not placed yet
+check-utilization-fault:
+	$(call expect_failure,$(PYTHON) scripts/utilization.py --odb $(SCRIPTS_RESULTS)/2_1_floorplan.odb,$(SCRIPTS_BUILD)/fault/utilization.log,cells not placed)
