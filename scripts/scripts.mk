@@ -13,10 +13,12 @@ CLOCK_SPEF_FAST ?=
 HOLD_ODB        ?= $(FINAL_ODB)
 UTILIZATION_ODB ?= $(FINAL_ODB)
 IR_FOLDER       ?= $(BUILD)/signoff/plywood/ir
+SCAN_NETLIST    ?= $(SCRIPTS_RESULTS)/6_final.v
+SCAN_CHAINS     ?= $(SCRIPTS_RESULTS)/scan_chains.txt
 
-.PHONY: scripts reset-sim clock-report hold-area utilization current-density \
+.PHONY: scripts reset-sim clock-report hold-area utilization current-density scan-flush \
         scripts-faults check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
-        check-utilization-fault
+        check-utilization-fault check-scan-flush-fault
 
 # ----------------------------------------------------------------------------
 # Measurements
@@ -24,7 +26,7 @@ IR_FOLDER       ?= $(BUILD)/signoff/plywood/ir
 # Each target fails when its figure misses the target or the script cannot
 # run. RESET_NETLIST empty simulates the RTL of design.json.
 
-scripts: reset-sim clock-report hold-area utilization current-density
+scripts: reset-sim clock-report hold-area utilization current-density scan-flush
 
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py --build $(SCRIPTS_BUILD)/reset_sim \
@@ -45,6 +47,10 @@ utilization:
 current-density:
 	$(PYTHON) scripts/current_density.py --ir $(IR_FOLDER) --odb $(FINAL_ODB)
 
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --build $(SCRIPTS_BUILD)/scan_flush
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -62,7 +68,7 @@ define expect_failure
 endef
 
 scripts-faults: check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
-                check-utilization-fault
+                check-utilization-fault check-scan-flush-fault
 
 # The status register loses its reset in a copy of the synthesized netlist
 $(SCRIPTS_BUILD)/fault/reset_lost.v: $(SCRIPTS_RESULTS)/1_2_yosys.v
@@ -83,3 +89,14 @@ check-hold-area-fault:
 # The floorplan database holds cells that are not placed yet
 check-utilization-fault:
 	$(call expect_failure,$(PYTHON) scripts/utilization.py --odb $(SCRIPTS_RESULTS)/2_1_floorplan.odb,$(SCRIPTS_BUILD)/fault/utilization.log,cells not placed)
+
+# The third flop of chain 1 loses its scan input to a constant 0
+$(SCRIPTS_BUILD)/fault/scan_cut.v: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(dir $@)
+	flop=$$(awk '/^chain 1 /{ getline; getline; getline; print; exit }' $(SCAN_CHAINS)); \
+	awk -v name="$$flop" 'index($$0, "\\" name " ") { inside = 1 } \
+	  inside && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); inside = 0 } { print }' $< > $@
+	@! cmp -s $< $@ || { echo "scan_cut.v: the edit changed nothing"; exit 1; }
+
+check-scan-flush-fault: $(SCRIPTS_BUILD)/fault/scan_cut.v
+	$(call expect_failure,$(PYTHON) scripts/scan_flush.py --netlist $< --chains $(SCAN_CHAINS) --build $(SCRIPTS_BUILD)/fault/scan_flush,$(SCRIPTS_BUILD)/fault/scan_flush.log,SCAN_FLUSH ERROR chain 1)
