@@ -162,3 +162,11 @@ module reset_sim_tb;
     end
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// Bond pad
+// ----------------------------------------------------------------------------
+// Placed netlists hold the platform's bond pads, for which the kit has no model
+module bondpad_70x70 (pad);
+    input pad;
+endmodule
