@@ -2,12 +2,7 @@
 # func.sdc    Functional mode, core 137 MHz and I/O 50 MHz
 # ============================================================================
 
-# The parts lie beside this file. The flow reads a copy of it from its results
-# folder, and the parts are then found beside SDC_FILE.
 set constraints_dir [file dirname [file normalize [info script]]]
-if {![file exists [file join $constraints_dir clocks.sdc]] && [info exists ::env(SDC_FILE)]} {
-    set constraints_dir [file dirname [file normalize $::env(SDC_FILE)]]
-}
 
 # ----------------------------------------------------------------------------
 # Clocks
