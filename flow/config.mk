@@ -15,7 +15,12 @@ export PLATFORM        = ihp-sg13g2
 # Design and views
 # ============================================================================
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export SDC_FILE      ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow repairs both modes at once with the test pins free. Sign-off reads
+# func.sdc and shift.sdc. Later stages lose SDC_FILE, so the constraint check
+# finds the source under a name of its own.
+export SDC_FILE      ?= $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC       = $(SDC_FILE)
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
@@ -27,6 +32,10 @@ export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 # the timing targets hold.
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
+
+# The stock metrics reports take about three minutes up to placement. Slack
+# after placement comes from make timing-place instead.
+export SKIP_REPORT_METRICS = 1
 
 # ============================================================================
 # Synthesis
@@ -45,12 +54,27 @@ export DONT_USE_CELLS     = sg13g2_IOPad*
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Core estimate 1720 x 1800 um. Each die edge holds the seal ring offset
-# (70 um), the bond pad (70 um) and the pad cell (180 um), and 40 um more are
-# left for the core ring. The core corner is rounded up to 30.24 um, the least
-# common multiple of the 0.48 um site and the 3.78 um row.
-CORE_WIDTH    = 1720
-CORE_HEIGHT   = 1800
+# The outline is derived from the cell area at placement, scan chains and
+# repair buffers included, so that cells and SRAMs fill 52% of the core. The
+# SRAM columns and the spine set the width, and the rest of the area goes to
+# the height, which is the logic area south of the bank band. The cell area is
+# that of make ci-place on this outline.
+#
+#   SRAMs                10 x 702.83 x 136.97 um           962,666 um2
+#   standard cells       37,916 as placed                  766,130 um2
+#   cells and SRAMs                                      1,728,796 um2
+#   core at 52%          cells and SRAMs / 0.52          3,324,608 um2
+#   width                2 x 702.83 + 360 um spine        1,765.66 um
+#                        on the 0.48 um site grid         1,765.92 um
+#   height               core area / width                1,882.65 um
+#                        on the 3.78 um row grid          1,882.44 um
+#
+# Each die edge holds the seal ring offset (70 um), the bond pad (70 um) and
+# the pad cell (180 um), and 40 um more are left for the core ring. The core
+# corner is rounded up to 30.24 um, the least common multiple of the 0.48 um
+# site and the 3.78 um row.
+CORE_WIDTH    = 1765.92
+CORE_HEIGHT   = 1882.44
 EDGE_TO_CORE  = 360
 outline       = $(shell awk -v w=$(CORE_WIDTH) -v h=$(CORE_HEIGHT) -v e=$(EDGE_TO_CORE) 'BEGIN { \
                   g = 30.24; o = g * int((e + g - 0.001) / g); \
@@ -65,20 +89,24 @@ export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/check_constraints.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
-export MACRO_PLACE_HALO    = 20 20
-export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
-export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/pdn_pad_taps.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO     = 20 20
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/pdn_pad_taps.tcl
 
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY       = 0.60
-export TNS_END_PERCENT     = 100
-export PRE_RESIZE_TCL      = $(FLOW_DIR)/scan_enable.tcl
+export PLACE_DENSITY         = 0.60
+export TNS_END_PERCENT       = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placement.tcl
 
 # ============================================================================
 # Clock tree

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn_pad_taps.tcl    Core ring taps to north and south supply pads
+# pdn_pad_taps.tcl    Ring taps to the north and south pads, supply checks
 # ============================================================================
 
 # pdngen taps the east and west pads on its own. On the north and south rows it
@@ -187,8 +187,22 @@ foreach inst [$block getInsts] {
 utl::info FLW 933 "Ring taps to $tap_count north and south core supply pads"
 
 # ----------------------------------------------------------------------------
-# Grid check
+# Supply checks
 # ----------------------------------------------------------------------------
+# Every supply pin of every cell, pad and macro must be on a net. A pin that
+# no global connection matches stays open without a message.
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_pins] > 0} {
+  utl::error FLW 934 "[llength $open_pins] supply pins on no net: [join [lrange $open_pins 0 9] {, }]"
+}
+
 # Every core supply shape must reach the grid. Cells are not placed yet, so
 # only the grid itself is checked here.
 foreach net {VDD VSS} {

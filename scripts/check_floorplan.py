@@ -14,11 +14,23 @@ import sys
 # ----------------------------------------------------------------------------
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 UTILIZATION_PCT = 52.0
+# Placement repair and the scan chains move the standard-cell area by a few
+# percent from run to run, and 5% of it is about 1.2 points here. The outline is
+# derived from a measured run, so a run outside this band means it must be
+# derived again.
+UTILIZATION_TOLERANCE_PCT = 1.5
 KEEP_OUT_UM = 20.0
 BANK_CHANNEL_UM = 100.0
 MIN_DIE_HEIGHT_UM = 2400.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-SCAN_CHAINS = 4
+
+# Chain: clock domain of its flops. Chains 0 to 2 differ in length by at most
+# one synchronizer pair, which is never split.
+SCAN_CHAINS = {0: "core", 1: "core", 2: "core", 3: "io"}
+CHAIN_BALANCE_FLOPS = 2
+CLOCK_PADS = {"u_pad_core_clk": "core", "u_pad_io_clk": "io"}
+FIRST_STAGE = re.compile(r"\.stage1_q(\\?\[\d+\\?\])?\$")
+BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 
 
 def bus(name, high, low):
@@ -141,8 +153,8 @@ def check_design(odb, block):
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in in_core)
     utilization = 100.0 * cell_area / (core.dx() * core.dy())
     needed = cell_area / (UTILIZATION_PCT / 100.0) / um ** 2 / 1e6
-    report(abs(utilization - UTILIZATION_PCT) <= args.utilization_tolerance, "utilization",
-           f"{utilization:.1f}% of the core against {UTILIZATION_PCT:.0f} +/- {args.utilization_tolerance}%"
+    report(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, "utilization",
+           f"{utilization:.1f}% of the core against {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT}%"
            f" ({UTILIZATION_PCT:.0f}% needs a core of {needed:.3f} mm2)")
 
     # SRAM slots
@@ -265,36 +277,135 @@ def check_design(odb, block):
 
 
 def check_chains(block, scan_flops):
+    drivers = {}
+
+    def driver(iterm):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        name = net.getName()
+        if name not in drivers:
+            drivers[name] = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        return drivers[name]
+
     def source(iterm):
-        # First driver behind any buffers that placement added
-        while iterm is not None and iterm.getNet() is not None:
-            drivers = [term for term in iterm.getNet().getITerms() if term.isOutputSignal()]
-            if not drivers:
+        # Driver behind any buffers and delay cells that repair added
+        while True:
+            term = driver(iterm)
+            if term is None or not BUFFER.match(term.getInst().getMaster().getName()):
+                return term
+            iterm = term.getInst().findITerm("A")
+
+    domains = {}
+
+    def domain(flop):
+        iterm, seen = flop.findITerm("CLK"), []
+        while True:
+            net = iterm.getNet()
+            if net is None:
                 return None
-            inst = drivers[0].getInst()
-            if not re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()):
-                return inst
-            iterm = inst.findITerm("A")
-        return None
+            if net.getName() in domains:
+                result = domains[net.getName()]
+                break
+            seen.append(net.getName())
+            term = driver(iterm)
+            if term is None:
+                result = None
+                break
+            inst = term.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith("sg13g2_slgcp"):
+                iterm = inst.findITerm("CLK")
+            elif re.match(r"sg13g2_(buf|inv)_", master):
+                iterm = inst.findITerm("A")
+            else:
+                result = CLOCK_PADS.get(inst.getName())
+                break
+        domains.update({name: result for name in seen})
+        return result
 
-    enables = [flop.getName() for flop in scan_flops if flop.findITerm("SCE").getNet() is None]
-    report(not enables, "scan.enable", f"{len(enables)} scan flops with SCE open " + " ".join(enables[:3]))
+    def is_pin(term, inst_name, pin):
+        return term is not None and term.getInst().getName() == inst_name and term.getMTerm().getName() == pin
 
-    # Before stitching, each SCD takes its own flop's Q
-    scan_inputs = {flop.getName(): flop.findITerm("SCD") for flop in scan_flops}
-    sources = {name: source(term) for name, term in scan_inputs.items()}
-    stitched = {name: inst for name, inst in sources.items()
-                if inst is not None and inst.getName() != name and
-                not inst.getMaster().getName().startswith("sg13g2_tie")}
-    if not stitched:
-        if args.chains_required:
-            report(False, "scan.chains", "no chain is stitched")
+    # Scan enable
+    wrong = [flop.getName() for flop in scan_flops
+             if not is_pin(source(flop.findITerm("SCE")), "u_pad_scan_en", "p2c")]
+    report(not wrong, "scan.enable", f"{len(wrong)} scan flops with SCE not on scan_en " + " ".join(wrong[:3]))
+
+    # Chains, traced back from each scan output pad
+    flop_names = {flop.getName() for flop in scan_flops}
+    chains = {}
+    for chain, clock in SCAN_CHAINS.items():
+        problems, order = [], []
+        gate = source(block.findInst(f"u_pad_scan_out_{chain}").findITerm("c2p"))
+        inputs = []
+        if gate is None or not gate.getInst().getMaster().getName().startswith("sg13g2_and2_"):
+            problems.append("scan_out pad not driven by an AND2 gate")
         else:
-            print(f"NOTE  {'scan.chains':<22} not stitched yet, {SCAN_CHAINS} chains expected after global placement")
+            inputs = [source(gate.getInst().findITerm(pin)) for pin in ("A", "B")]
+            if not any(is_pin(term, "u_pad_test_mode", "p2c") for term in inputs):
+                problems.append(f"gate {gate.getInst().getName()} not gated by test_mode")
+        tails = [term for term in inputs if term is not None and term.getInst().getName() in flop_names]
+        if inputs and len(tails) != 1:
+            problems.append("gate not fed by exactly one scan flop")
+        term = tails[0] if len(tails) == 1 else None
+        seen = set()
+        while term is not None:
+            inst = term.getInst()
+            if is_pin(term, f"u_pad_scan_in_{chain}", "p2c"):
+                break
+            if inst.getName() not in flop_names or term.getMTerm().getName() != "Q":
+                problems.append(f"scan input of {order[0].getName() if order else '?'} driven by {inst.getName()}")
+                break
+            if inst.getName() in seen:
+                problems.append(f"loop at {inst.getName()}")
+                break
+            seen.add(inst.getName())
+            order.insert(0, inst)
+            term = source(inst.findITerm("SCD"))
+        if term is None and order:
+            problems.append(f"scan input of {order[0].getName()} open")
+        other = [flop.getName() for flop in order if domain(flop) != clock]
+        if other:
+            problems.append(f"{len(other)} flops not on the {clock} clock, such as {other[0]}")
+        if order and FIRST_STAGE.search(order[-1].getName()):
+            problems.append(f"ends on the first synchronizer stage {order[-1].getName()}")
+        chains[chain] = order
+        report(not problems, f"scan.chain{chain}", ", ".join(problems) or
+               f"{len(order)} {clock} flops from scan_in[{chain}] to scan_out[{chain}] through a test_mode gate")
+
+    # Every scan flop in exactly one chain, chains 0 to 2 balanced
+    stitched = [flop.getName() for order in chains.values() for flop in order]
+    io_flops = {flop.getName() for flop in scan_flops if domain(flop) == "io"}
+    missing = flop_names - set(stitched)
+    report(not missing and len(stitched) == len(set(stitched)), "scan.coverage",
+           f"{len(set(stitched))} of {len(scan_flops)} scan flops in the chains, {len(io_flops)} of them on io_clk"
+           + (f", missing {sorted(missing)[0]}" if missing else ""))
+    lengths = [len(chains[chain]) for chain, clock in SCAN_CHAINS.items() if clock == "core"]
+    report(max(lengths) - min(lengths) <= CHAIN_BALANCE_FLOPS, "scan.balance",
+           f"core chains of {', '.join(map(str, lengths))} flops, within {CHAIN_BALANCE_FLOPS}")
+
+    # Order written for the flush simulation
+    if not os.path.exists(args.chains):
+        report(False, "scan.order_file", f"{args.chains} not found")
         return
-    heads = [name for name, inst in stitched.items() if not re.match(r"sg13g2_s?df", inst.getMaster().getName())]
-    report(len(heads) == SCAN_CHAINS and len(stitched) == len(scan_flops), "scan.chains",
-           f"{len(heads)} chains over {len(stitched)} of {len(scan_flops)} scan flops")
+    written, chain = {}, None
+    with open(args.chains) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "chain":
+                chain = int(fields[1])
+                written[chain] = []
+            elif chain is not None and len(fields) == 1:
+                written[chain].append(fields[0])
+            else:
+                sys.exit(f"check_floorplan: line not understood in {args.chains}: {line.strip()}")
+    traced = {chain: [flop.getName().replace("\\", "") for flop in order] for chain, order in chains.items()}
+    differ = [str(chain) for chain in SCAN_CHAINS if written.get(chain) != traced[chain]]
+    report(not differ, "scan.order_file", f"chains {', '.join(differ)} differ from the database" if differ
+           else f"{args.chains} matches the four chains")
 
 
 # ----------------------------------------------------------------------------
@@ -305,8 +416,7 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--config", default="flow/config.mk")
 parser.add_argument("--pads", default="flow/pads.txt")
 parser.add_argument("--set", action="append", default=[], metavar="VAR=VALUE", help="override a flow setting")
-parser.add_argument("--utilization-tolerance", type=float, default=1.0)
-parser.add_argument("--chains-required", action="store_true")
+parser.add_argument("--chains", help="chain order file (default: scan_chains.txt beside the database)")
 args = parser.parse_args()
 
 try:
@@ -316,6 +426,7 @@ except ImportError:
 
 if not os.path.exists(args.odb):
     sys.exit(f"check_floorplan: {args.odb} not found")
+args.chains = args.chains or os.path.join(os.path.dirname(args.odb), "scan_chains.txt")
 check_settings(read_settings(os.path.abspath(args.config), args.set))
 check_pad_list(args.pads)
 database = odb.dbDatabase.create()
