@@ -14,7 +14,8 @@ FLOW_RESULT  = $(FLOW_WORK)/results/ihp-sg13g2/plywood/base
 FLOW_REPORT  = $(FLOW_WORK)/reports/ihp-sg13g2/plywood/base
 EARLY_OUT   ?= $(BUILD)/signoff/flow-early
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS stages must run one after another; -j1 keeps an outer make -j out of them.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(FLOW_CONFIG) \
          WORK_HOME=$(abspath $(FLOW_WORK)) \
          NUM_CORES=$(NUM_CORES) \
