@@ -61,12 +61,12 @@ export DONT_USE_CELLS     = sg13g2_IOPad*
 # that of make ci-place on this outline.
 #
 #   SRAMs                10 x 702.83 x 136.97 um           962,666 um2
-#   standard cells       37,916 as placed                  766,130 um2
-#   cells and SRAMs                                      1,728,796 um2
-#   core at 52%          cells and SRAMs / 0.52          3,324,608 um2
+#   standard cells       37,948 as placed                  766,475 um2
+#   cells and SRAMs                                      1,729,141 um2
+#   core at 52%          cells and SRAMs / 0.52          3,325,271 um2
 #   width                2 x 702.83 + 360 um spine        1,765.66 um
 #                        on the 0.48 um site grid         1,765.92 um
-#   height               core area / width                1,882.65 um
+#   height               core area / width                1,883.02 um
 #                        on the 3.78 um row grid          1,882.44 um
 #
 # Each die edge holds the seal ring offset (70 um), the bond pad (70 um) and
@@ -105,7 +105,7 @@ export POST_PDN_TCL         = $(FLOW_DIR)/pdn_pad_taps.tcl
 export PLACE_DENSITY         = 0.60
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL       = $(FLOW_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placement.tcl
 
 # ============================================================================
