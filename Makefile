@@ -19,10 +19,9 @@ include scripts/scripts.mk
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The function checks and the flow to placement share no files, so they run
-# side by side; each signoff run gets its own output folder.
-ci:
-	$(MAKE) -j2 --output-sync=target ci-function ci-place
+# The function checks run first and the flow after them, so that neither slows
+# the other's timed runs; each signoff run gets its own output folder.
+ci: ci-function ci-place
 
 ci-function:
 	signoff run signoff/plywood.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-function
