@@ -57,7 +57,7 @@
   "model": "model/reference.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "cycles_per_hit", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -63,8 +63,8 @@ named by their plusargs, and the bank models are described in PLYWOOD-BDD Bank M
           but row 60 is not below the previous hit's row,               of the frame. A dropped hit changes nothing, and    variant fails), ``+test=edges`` with the
           so it is scattered into window rows that belong               the end of frame resets the row.                    100, 50, 60 sequence, ``+test=model_cases``
           to live rows.
-   R15    The RTL ties ``scan_out`` to ``test_mode`` AND a    serious   Open. The chain end must pass an AND gate with      ``signoff run --early`` on the stitched
-          constant, which synthesis folds into a tie cell.              ``test_mode`` that synthesis keeps, in the RTL or   database (``output_delay/func`` on
-          A stitched chain end then drives ``scan_out`` in              in the stitch script.                               ``scan_out``)
+   R15    The RTL ties ``scan_out`` to ``test_mode`` AND a    serious   The stitch script puts an AND gate with             ``signoff run --early`` on the stitched
+          constant, which synthesis folds into a tie cell.              ``test_mode`` between each chain end and its        database in CI (``output_delay/func`` on
+          A stitched chain end then drives ``scan_out`` in              ``scan_out`` pad.                                   ``scan_out``)
           ``func``.
    =====  ==================================================  ========  ==================================================  ==========================================

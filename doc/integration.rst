@@ -3,7 +3,7 @@ PLYWOOD-BDD Integration Notes
 ==============================
 
 PLYWOOD-BDD is a Bragg disk detector in IHP SG13G2 with a ring of 72 pads. The die is rectangular
-with its long sides west and east, about 2.44 x 2.52 mm until the outline is fixed at RTL freeze. Hits
+with its long sides west and east, 2.49 x 2.61 mm until the outline is fixed at RTL freeze. Hits
 enter on the west side, records leave on the east side, and the clocks, reset and test pins sit on the
 north and south sides. These notes give what the board, the package and chip-level timing need. The
 behaviour at the ports is given in the PLYWOOD-BDD Interface Specification.
@@ -173,6 +173,8 @@ its own folder. They are read from the root of the repository. The files are lis
    ==================  ================================================================
    ``func.sdc``        functional mode: periods, case analysis, then the parts
    ``shift.sdc``       scan shift mode: periods, case analysis, then the parts
+   ``flow.sdc``        implementation only: func periods with ``test_mode`` and
+                       ``scan_en`` free, so that repair sees the scan enable tree
    ``clocks.sdc``      both clocks, their uncertainty, propagation and 5% derates
    ``board.sdc``       drivers, loads and the board timing of section 4
    ``scan.sdc``        scan chain ports against their chain clocks (``shift`` only)

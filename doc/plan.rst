@@ -198,8 +198,30 @@ row 140 um inside the die edge (70 um of seal-ring offset and the 70 um bond pad
 each direction. The west and east rows each hold 22 pads of 80 um (1,760 um) between 320 um corner
 allowances, so the die must be at least 2,400 um tall.
 
-The core estimate is 1.72 x 1.80 mm, which gives a die of about 2.44 x 2.52 mm. The outline is fixed
-at RTL freeze from the measured cell area so that standard cells and macros fill 52% of the core.
+The plan's first estimate was a core of 1.72 x 1.80 mm. The outline is now derived from the cell
+area measured at placement (run 4 of the run table, scan chains and repair buffers included) so that
+standard cells and macros fill 52% of the core, as below. The width is set by the two SRAM columns
+and the spine, and the rest of the area goes to the height, which is the logic area south of the bank
+band. The outline is fixed again at RTL freeze.
+
+.. table:: Outline
+
+   ==========================  =======================================  ===============
+   Quantity                    Derivation                               Value
+   ==========================  =======================================  ===============
+   standard cells              37,948 as placed                         766,475 um2
+   cells and SRAMs             plus 10 x 96,267 um2                     1,729,141 um2
+   core area at 52%            cells and SRAMs / 0.52                   3,325,271 um2
+   core width                  2 x 702.83 um + 360 um spine, on the     1,765.92 um
+                               0.48 um site grid
+   core height                 core area / width, on the 3.78 um row    1,882.44 um
+                               grid
+   die                         core + 2 x 362.88 um                     2,491.68 x
+                                                                        2,608.20 um
+   ==========================  =======================================  ===============
+
+The die edge to the core is 362.88 um, the 360 um of pad ring and core ring rounded up to the common
+grid of sites and rows.
 
 The pads are placed as below. ``io_clk`` sits at mid-north and ``core_clk`` at mid-south.
 

@@ -45,6 +45,8 @@ which 1,479 drive the scan enable, and 2,560 tie cells, one for each constant pi
 masks, BIST inputs and delay pins). The count stands about 21% above the plan's 31,000 and is
 carried as an open item. Width 16 would be further off.
 
+The placed layout of run 2 is ``runs/pictures/place_fw8.png``.
+
 Not checked in these runs: hold, clock trees, routing and every sign-off check beyond placement.
 The utilization of run 2 is above the planned 52%; the outline is derived again from the measured
 area.

@@ -6,10 +6,11 @@ frame, finds the local maxima above a threshold row by row, and sends each maxim
 sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock, ten two-port SRAMs
 and 72 pads.
 
-<img src="runs/pictures/place_fw8.png" width="360" alt="placed chip, run 2">
+<img src="runs/pictures/place_run4.png" width="360" alt="placed chip, run 4">
 
-The picture shows run 2 (commit e14eee1) after placement: hit FIFO and peak FIFO at the top, the
-eight accumulator banks in two columns with their channels, and the logic in the spine and the south.
+The picture shows run 4 (commit b99cc7f) after placement: hit FIFO and peak FIFO at the top, the
+eight accumulator banks in two columns with their channels, and the logic in the spine and the south,
+coloured by unit.
 
 **The chip is not signed off.** Only `SIGNOFF PASS` from the `signoff` command counts as sign-off, and
 no whole sign-off run exists yet.
@@ -21,12 +22,15 @@ and commit that produced it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | WNS +0.576 ns at placement, ideal clocks | run 2, e14eee1 |
-| I/O clock | 50 MHz (20 ns) | WNS +2.517 ns at placement, ideal clocks | run 2, e14eee1 |
-| cycles per hit (workload) | at most 4.1 | 4.007 | `+test=workload`, e14eee1 |
-| row drain | 768 / FILTER_WIDTH | 96.21 cycles (width 8) | `+test=sparse`, e14eee1 |
-| cells as placed | about 31,000 | 37,576 (5,993 buffers, 2,560 ties) | run 2, e14eee1 |
-| utilization | 52% | 55.8% | run 2, e14eee1 |
+| core clock | 137 MHz (7.299 ns) | WNS +0.226 ns at placement, ideal clocks | run 4, b99cc7f |
+| I/O clock | 50 MHz (20 ns) | WNS +2.598 ns at placement, ideal clocks | run 4, b99cc7f |
+| cycles per hit (workload) | at most 4.1 | 4.007 | `+test=workload`, 01308c7 |
+| row drain | 768 / FILTER_WIDTH | 96.21 cycles (width 8) | `+test=sparse`, 01308c7 |
+| coverage | 90% lines and branches | 100% and 100% | `--only coverage`, 01308c7 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `--only mutants`, 01308c7 |
+| cells as placed | about 31,000 | 37,948 (6,064 buffers, 2,556 ties) | run 4, b99cc7f |
+| utilization | 52% | 52.0% (core 1.766 x 1.882 mm, die 2.492 x 2.608 mm) | run 4, b99cc7f |
+| global route overflow | none | 0 (trial at placement) | run 4, b99cc7f |
 | insertion delay | at most 3.5 ns | not measured (no clock tree yet) | |
 | clock skew | 0.6 ns core, 0.8 ns I/O | not measured | |
 | hold buffers | under 8% of cell area | not measured | |
@@ -42,14 +46,15 @@ Closed:
   shown failing.
 - Full-size RTL of every unit with the ten SRAMs, the reference model and the self-checking testbench
   (eleven runs, all passing).
-- Constraints for `func` and `shift`, and the flow through placement on the designed floorplan.
+- Constraints for `func` and `shift`, and the flow through placement on the designed floorplan
+  with the four scan chains stitched, at 52% utilization (runs/place_outline_repair.rst).
 - `FILTER_WIDTH` set to 8 from the first synthesis (runs/place_filter_width.rst).
 
 Open:
 - Cells as placed stand 21% above the planned 31,000, mostly tie cells and repair buffers.
-- Scan stitching, clock trees, routing, GDS and the whole sign-off run.
-- Review findings R3, R9 and R15 wait for the scan flush simulation, the clock report and the
-  stitched scan outputs.
+- Clock trees, routing, GDS and the whole sign-off run.
+- Review findings R3 and R9 wait for the scan flush simulation on the final netlist and the clock
+  report on the built trees.
 
 ## Use
 
