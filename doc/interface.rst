@@ -15,27 +15,27 @@ Every signal port has its own pad. The ports are listed below with their pad sid
 
 .. table:: Signal ports
 
-   =================  =========  =====  ========  ==========================================
-   Port               Direction  Side   Clock     Function
-   =================  =========  =====  ========  ==========================================
-   ``hit_data[15:0]`` input      west   io_clk    input word
-   ``hit_type[1:0]``  input      west   io_clk    input word type (section 3.1)
-   ``hit_valid``      input      west   io_clk    input word valid
-   ``hit_ready``      output     west   io_clk    input word accepted when high (registered)
-   ``peak_data[15:0]`` output    east   io_clk    output half record
-   ``peak_valid``     output     east   io_clk    output half record valid (registered)
-   ``peak_ready``     input      east   io_clk    output half record taken when high
-   ``io_clk``         input      north  ...       I/O clock, 50 MHz
-   ``rst_n``          input      north  async     reset, active low
-   ``status``         output     north  io_clk    any sticky error flag set
-   ``scan_en``        input      north  ...       scan shift enable
-   ``scan_in[1:0]``   input      north  ...       scan chain inputs 0 and 1
-   ``scan_out[1:0]``  output     north  ...       scan chain outputs 0 and 1
-   ``core_clk``       input      south  ...       core clock, 137 MHz
-   ``test_mode``      input      south  static    test mode, low in operation
-   ``scan_in[3:2]``   input      south  ...       scan chain inputs 2 and 3
-   ``scan_out[3:2]``  output     south  ...       scan chain outputs 2 and 3
-   =================  =========  =====  ========  ==========================================
+   ===================  =========  =====  ========  ==========================================
+   Port                 Direction  Side   Clock     Function
+   ===================  =========  =====  ========  ==========================================
+   ``hit_data[15:0]``   input      west   io_clk    input word
+   ``hit_type[1:0]``    input      west   io_clk    input word type (section 3.1)
+   ``hit_valid``        input      west   io_clk    input word valid
+   ``hit_ready``        output     west   io_clk    input word accepted when high (registered)
+   ``peak_data[15:0]``  output     east   io_clk    output half record
+   ``peak_valid``       output     east   io_clk    output half record valid (registered)
+   ``peak_ready``       input      east   io_clk    output half record taken when high
+   ``io_clk``           input      north  ...       I/O clock, 50 MHz
+   ``rst_n``            input      north  async     reset, active low
+   ``status``           output     north  io_clk    any sticky error flag set
+   ``scan_en``          input      north  ...       scan shift enable
+   ``scan_in[1:0]``     input      north  ...       scan chain inputs 0 and 1
+   ``scan_out[1:0]``    output     north  ...       scan chain outputs 0 and 1
+   ``core_clk``         input      south  ...       core clock, 137 MHz
+   ``test_mode``        input      south  static    test mode, low in operation
+   ``scan_in[3:2]``     input      south  ...       scan chain inputs 2 and 3
+   ``scan_out[3:2]``    output     south  ...       scan chain outputs 2 and 3
+   ===================  =========  =====  ========  ==========================================
 
 In operation ``test_mode`` and ``scan_en`` must be held low. ``scan_out`` is then low. Scan is
 described in section 10.

@@ -324,7 +324,8 @@ below. No proof of these was completed, because the sign-off command's own proof
    filter's idle test (``maximum_filter``)     slot, so the assembly is never busy when a marker is
                                                at the head of the buffer
    ==========================================  ===================================================
- Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and
+
+Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and
 ``shift`` at the slow, typical and fast corners. The chip is one level, so flat timing across a
 hierarchy does not apply. The project's own scripts measure insertion and skew, utilization,
 hold-buffer area, the scan flush, the four-state reset simulation and current density.
