@@ -7,7 +7,7 @@ BUILD       ?= build
 NUM_CORES   ?= 8
 PYTHON      ?= python3
 
-.PHONY: all ci ci-function model vectors bench place clean
+.PHONY: all ci ci-function signoff model vectors bench place clean
 
 all: place
 
@@ -25,6 +25,17 @@ ci: ci-function ci-place
 
 ci-function:
 	signoff run signoff/plywood.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-function
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# From an empty flow folder to the GDS, then the whole sign-off run and the
+# project's own scripts. This takes hours and runs outside CI.
+signoff:
+	rm -rf $(addprefix $(FLOW_WORK)/,results logs reports objects)
+	$(ORFS) finish
+	signoff run signoff/plywood.toml -j $(NUM_CORES) --out $(BUILD)/signoff/plywood
+	$(MAKE) --no-print-directory -k scripts IR_FOLDER=$(BUILD)/signoff/plywood/ir
 
 clean:
 	rm -rf $(BUILD)/*

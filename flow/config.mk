@@ -111,7 +111,25 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placement.tcl
 # ============================================================================
 # Clock tree
 # ============================================================================
+# The SRAM clock pins come off their nets before the tree is built and join
+# leaves of the register tree after it, so that they are balanced with the
+# flops. Repair waits for the hook, which reads the SDC again with the tree.
 # The Liberty fanout limit of 8 binds the clock tree too.
-export CTS_CLUSTER_SIZE    = 8
-export CTS_BUF_DISTANCE    = 100
-export HOLD_SLACK_MARGIN   = 0.05
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_sram_clocks.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_DISTANCE       = 200
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                                -distance_between_buffers 200 -root_buf sg13g2_buf_16 \
+                                -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 \
+                                -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ============================================================================
+# Routing and finish
+# ============================================================================
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
+
+# Plain fill only: decap cells break Metal1 spacing (M1.b) in the kit's deck.
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

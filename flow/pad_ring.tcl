@@ -79,4 +79,32 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) $listed \
   -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 place_io_terminals */pad
 
+# A terminal can end up with a pin on the bond pad and another on the pad
+# cell, and the router takes one pin a terminal (DRT-0302). Keep the one
+# nearest the die edge, on the bond pad.
+set die [[ord::get_db_block] getDieArea]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set pins [$bterm getBPins]
+  if {[$bterm getSigType] in {POWER GROUND} || [llength $pins] < 2} {
+    continue
+  }
+  set best ""
+  set best_distance ""
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set distance [lindex [lsort -integer [list \
+      [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}] \
+      [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}]]] 0]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $pin
+      set best_distance $distance
+    }
+  }
+  foreach pin $pins {
+    if {$pin ne $best} {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+
 remove_io_rows
