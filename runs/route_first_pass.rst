@@ -1,0 +1,60 @@
+==========================================================
+Run 5: clock trees and routing on the 52% placement
+==========================================================
+
+Run 5 took the placement of commit 546697e (the same design and outline as run 4, with one pin for
+each signal terminal) through the clock trees, global and detailed routing and antenna repair. It
+is the first run past placement on the designed floorplan.
+
+The stock tree builder gives macro clock pins a tree of their own and balances it only coarsely
+against the registers. A trial on the earlier outline clocked the SRAM pins about 1.1 ns before the
+flip-flops, which left 1.69 ns of core skew at the slow corner against 0.6 ns. The flow now takes
+the twenty SRAM clock pins off their nets before the tree is built, joins each to a leaf of the
+register tree near its pins afterwards, and adds balance buffers on early branches until the sink
+arrivals agree. The hook reported, with placement parasitics at the slow corner::
+
+    [INFO FLW-0946] core_clk pass 1, sinks 1.982 to 2.702 ns, 86 balance buffers
+    [INFO FLW-0946] core_clk pass 4, sinks 2.503 to 2.736 ns, 0 balance buffers
+    [INFO FLW-0946] io_clk   pass 1, sinks 1.270 to 1.449 ns, 0 balance buffers
+
+so the core sinks, SRAM pins included, spread over 0.233 ns with an insertion of at most 2.74 ns,
+and the I/O sinks over 0.18 ns with at most 1.45 ns. These are the hook's own figures before
+routing, not the hand-off clock report, which has not been run on the routed database.
+
+Repair after the tree left core_clk setup at -0.045 ns on 11 endpoints, all on the path of runs 3
+and 4 from the hit FIFO's spare queue through the sequencer's decision back into the queue::
+
+    final |  0 | 38 | 12 | 0 | 9 | +0.0% | -0.045 | -0.1 | -0.3 | 11 | u_core.u_hit_fifo.spare_tail\[12\]$_DFFE_PN0P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Hold repair added 24 buffers after the tree and 21 more at global routing.
+
+Global routing kept clocks on Metal4 and Metal5 and gave the router 0.65 of Metal2 and 0.50 of
+Metal3. It ended with no overflow::
+
+    Metal2          311244         91793           29.49%             0 /  0 /  0
+    Metal3          571310        143668           25.15%             0 /  0 /  0
+    Total          2646608        405047           15.30%             0 /  0 /  0
+
+Detailed routing reached zero violations in 1,472 s. Antenna repair then found 22 violations, and
+after a second round of routing one net was left for a third round.
+
+.. table:: Before and after
+
+   ==============================  ================  =================
+   Figure                          Stock tree        Run 5
+                                   (trial, earlier
+                                   outline)
+   ==============================  ================  =================
+   core sink spread, slow          1.691 ns          0.233 ns
+   core insertion, slow            3.369 ns          2.736 ns
+   I/O sink spread, slow           1.065 ns          0.179 ns
+   core_clk WNS after the tree     --                -0.045 ns
+   global route overflow           --                0
+   detailed route violations       --                0
+   ==============================  ================  =================
+
+Open after this run: the setup miss on the FIFO-to-sequencer path, whose cause is in the RTL
+(``word_pop`` returns combinationally into the FIFO's spare-queue enables; it must be registered or
+a skid buffer put in front of the sequencer), the extracted timing of every mode and corner, the
+hand-off clock report, metal fill, the seal ring and every check of a whole sign-off run.

@@ -30,12 +30,14 @@ and commit that produced it.
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `--only mutants`, 01308c7 |
 | cells as placed | about 31,000 | 37,948 (6,064 buffers, 2,556 ties) | run 4, b99cc7f |
 | utilization | 52% | 52.0% (core 1.766 x 1.882 mm, die 2.492 x 2.608 mm) | run 4, b99cc7f |
-| global route overflow | none | 0 (trial at placement) | run 4, b99cc7f |
-| insertion delay | at most 3.5 ns | not measured (no clock tree yet) | |
-| clock skew | 0.6 ns core, 0.8 ns I/O | not measured | |
+| global route overflow | none | 0 | run 5, 546697e |
+| detailed route | no violation | 0 before antenna repair | run 5, 546697e |
+| core setup after the tree | WNS 0 | -0.045 ns on 11 endpoints (FIFO to sequencer) | run 5, 546697e |
+| insertion delay | at most 3.5 ns | 2.74 ns core, 1.45 ns I/O (tree hook, slow, placement parasitics) | run 5, 546697e |
+| clock skew | 0.6 ns core, 0.8 ns I/O | 0.233 ns core with SRAM pins, 0.179 ns I/O (same source) | run 5, 546697e |
 | hold buffers | under 8% of cell area | not measured | |
 | static IR drop | 3% per rail | not measured | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS, extracted timing | clean | not run | |
 
 ## Status
 
@@ -49,10 +51,16 @@ Closed:
 - Constraints for `func` and `shift`, and the flow through placement on the designed floorplan
   with the four scan chains stitched, at 52% utilization (runs/place_outline_repair.rst).
 - `FILTER_WIDTH` set to 8 from the first synthesis (runs/place_filter_width.rst).
+- Clock trees with the SRAM clock pins balanced with the flops, and global and detailed routing
+  with no overflow and no router violation (run 5).
 
 Open:
 - Cells as placed stand 21% above the planned 31,000, mostly tie cells and repair buffers.
-- Clock trees, routing, GDS and the whole sign-off run.
+- The core setup miss after the clock tree on the path from the hit FIFO's show-ahead output
+  through the sequencer's decision back into the FIFO (runs/route_first_pass.rst); its fix is in
+  the RTL.
+- Metal fill, seal ring, GDS, the hand-off clock report on the routed database, and the whole
+  sign-off run (`make signoff`), which has not been run.
 - Review findings R3 and R9 wait for the scan flush simulation on the final netlist and the clock
   report on the built trees.
 
