@@ -24,8 +24,8 @@ named by their plusargs, and the bank models are described in PLYWOOD-BDD Bank M
           leaves mixed bits.
    R3     In ``test_mode`` the core flops see ``rst_n`` and   serious   As R1. In ``test_mode`` every flop sees ``rst_n``   scan flush simulation through all four
           the I/O domain's reset request. A 0011 flush                  alone, through the synchronizer bypass.             chains, with a watch on every reset pin
-          through chain 3 clears chains 0 to 2 every fourth                                                                 (``make scan-flush``, not yet run on the
-          cycle.                                                                                                            final netlist)
+          through chain 3 clears chains 0 to 2 every fourth                                                                 (``make scan-flush``, passes on the
+          cycle.                                                                                                            routed netlist of run 5)
    R4     ``set_max_delay -datapath_only`` stops the          serious   ``set_max_delay -ignore_clock_latency`` of 7.0 ns   ``signoff run --early`` in CI, both modes
           installed timer, so no session reads the SDC.                 with ``set_false_path -hold`` on the same paths.
    R5     Template centre 50, threshold 40. Hit (10,100),     serious   Template, active rows and threshold are double-     ``+test=config``, writes to all three
@@ -45,8 +45,8 @@ named by their plusargs, and the bank models are described in PLYWOOD-BDD Bank M
    R9     0.3 ns of early SRAM tap, 0.15 ns of OCV and 0.27   serious   SRAM pins are balanced with the flops. The budget   clock report script at the slow and fast
           ns between gated and free branches give 0.72 ns               is tree 0.3, OCV 0.15 and gating 0.15 ns, and the   corners, hold-buffer area script
           of skew against 0.6 ns.                                       SRAM input hold is met with delay cells.            (``make clock-report``, ``make
-                                                                                                                            hold-area``, not yet run on the final
-                                                                                                                            database)
+                                                                                                                            hold-area``; run 5 misses the core skew
+                                                                                                                            at 0.705 ns slow)
    R10    64 isolated peaks a row need 351 core cycles of     minor     The limit of about 0.7 peaks a hit is stated, and   ``+test=dense``, and the peak rate that
           output against 304 of core work.                              the workload keeps inside it.                       ``+test=workload`` prints
    R11    A ceiling of 62,000 cells allows twice the          minor     None. The locked value is a ceiling against gross   cell count at first synthesis and as

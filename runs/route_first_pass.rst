@@ -37,7 +37,26 @@ Metal3. It ended with no overflow::
     Total          2646608        405047           15.30%             0 /  0 /  0
 
 Detailed routing reached zero violations in 1,472 s. Antenna repair then found 22 violations, and
-after a second round of routing one net was left for a third round.
+two more rounds of repair and routing cleared them. Fill cells and the GDS followed; the whole flow
+from the floorplan took 4,266 s at eight threads. The routed layout is
+``runs/pictures/route_run5.png``.
+
+The project's scripts were then run on the routed database (``6_final.odb``, with the flow's
+extracted SPEF at the slow corner and placement estimates at the fast one). The clock report
+gives::
+
+    core_clk    slow   7901     0.430      2.804    3.5     pass  0.705    0.6     FAIL
+    core_clk    fast   7901     0.179      1.531    3.5     pass  0.358    0.6     pass
+    io_clk      slow    229     0.430      1.392    3.5     pass  0.316    0.8     pass
+    io_clk      fast    229     0.179      0.806    3.5     pass  0.285    0.8     pass
+
+Its skew is the latest late arrival less the earliest early arrival with the 5% derates and no
+credit for the common path, so the core's 0.427 ns of late spread becomes 0.705 ns at the slow
+corner, over the 0.6 ns limit. The SRAM clock pins arrive between 2.43 and 2.73 ns late, inside
+the flops' range. Hold buffers are 397 delay cells, 0.75% of the cell area. The scan flush through
+the four chains of the final netlist passes (2,628, 2,628, 2,627 and 227 flip-flops, no reset pin
+cleared during shift). The utilization is 54.85% at the end, against 52.0% at placement, because
+the clock trees added 3,299 cells (85,705 um2) and the outline was derived before them.
 
 .. table:: Before and after
 
@@ -49,6 +68,10 @@ after a second round of routing one net was left for a third round.
    core sink spread, slow          1.691 ns          0.233 ns
    core insertion, slow            3.369 ns          2.736 ns
    I/O sink spread, slow           1.065 ns          0.179 ns
+   core skew, slow, routed         --                0.705 ns
+   core insertion, slow, routed    --                2.804 ns
+   hold-buffer area                --                0.75%
+   utilization, routed             --                54.85%
    core_clk WNS after the tree     --                -0.045 ns
    global route overflow           --                0
    detailed route violations       --                0
@@ -56,5 +79,6 @@ after a second round of routing one net was left for a third round.
 
 Open after this run: the setup miss on the FIFO-to-sequencer path, whose cause is in the RTL
 (``word_pop`` returns combinationally into the FIFO's spare-queue enables; it must be registered or
-a skid buffer put in front of the sequencer), the extracted timing of every mode and corner, the
-hand-off clock report, metal fill, the seal ring and every check of a whole sign-off run.
+a skid buffer put in front of the sequencer), the core skew at the slow corner, the outline, which
+must be derived again from the routed area, the extracted timing of every mode and corner, metal
+fill, the seal ring and every check of a whole sign-off run, none of which has been run.

@@ -6,11 +6,10 @@ frame, finds the local maxima above a threshold row by row, and sends each maxim
 sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock, ten two-port SRAMs
 and 72 pads.
 
-<img src="runs/pictures/place_run4.png" width="360" alt="placed chip, run 4">
+<img src="runs/pictures/route_run5.png" width="360" alt="routed chip, run 5">
 
-The picture shows run 4 (commit b99cc7f) after placement: hit FIFO and peak FIFO at the top, the
-eight accumulator banks in two columns with their channels, and the logic in the spine and the south,
-coloured by unit.
+The picture shows run 5 (commit 546697e) after routing: hit FIFO and peak FIFO at the top, the
+eight accumulator banks in two columns with their channels, and the logic in the spine and the south.
 
 **The chip is not signed off.** Only `SIGNOFF PASS` from the `signoff` command counts as sign-off, and
 no whole sign-off run exists yet.
@@ -28,14 +27,15 @@ and commit that produced it.
 | row drain | 768 / FILTER_WIDTH | 96.21 cycles (width 8) | `+test=sparse`, 01308c7 |
 | coverage | 90% lines and branches | 100% and 100% | `--only coverage`, 01308c7 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `--only mutants`, 01308c7 |
-| cells as placed | about 31,000 | 37,948 (6,064 buffers, 2,556 ties) | run 4, b99cc7f |
-| utilization | 52% | 52.0% (core 1.766 x 1.882 mm, die 2.492 x 2.608 mm) | run 4, b99cc7f |
+| cells as placed | about 31,000 | 37,948 placed, 41,858 routed (3,299 clock tree, 2,556 ties) | runs 4 and 5 |
+| utilization | 52% | 52.0% placed, 54.85% routed (core 1.766 x 1.882 mm, die 2.492 x 2.608 mm) | runs 4 and 5 |
 | global route overflow | none | 0 | run 5, 546697e |
 | detailed route | no violation | 0 before antenna repair | run 5, 546697e |
 | core setup after the tree | WNS 0 | -0.045 ns on 11 endpoints (FIFO to sequencer) | run 5, 546697e |
-| insertion delay | at most 3.5 ns | 2.74 ns core, 1.45 ns I/O (tree hook, slow, placement parasitics) | run 5, 546697e |
-| clock skew | 0.6 ns core, 0.8 ns I/O | 0.233 ns core with SRAM pins, 0.179 ns I/O (same source) | run 5, 546697e |
-| hold buffers | under 8% of cell area | not measured | |
+| insertion delay | at most 3.5 ns | 2.804 ns core, 1.392 ns I/O (clock report, slow, routed) | run 5, 546697e |
+| clock skew | 0.6 ns core, 0.8 ns I/O | 0.705 ns core with SRAM pins (miss), 0.316 ns I/O (clock report, slow, routed) | run 5, 546697e |
+| hold buffers | under 8% of cell area | 0.75% (397 delay cells) | run 5, 546697e |
+| scan flush | all four chains | pass on the routed netlist | run 5, 546697e |
 | static IR drop | 3% per rail | not measured | |
 | DRC, LVS, extracted timing | clean | not run | |
 
@@ -59,10 +59,11 @@ Open:
 - The core setup miss after the clock tree on the path from the hit FIFO's show-ahead output
   through the sequencer's decision back into the FIFO (runs/route_first_pass.rst); its fix is in
   the RTL.
-- Metal fill, seal ring, GDS, the hand-off clock report on the routed database, and the whole
-  sign-off run (`make signoff`), which has not been run.
-- Review findings R3 and R9 wait for the scan flush simulation on the final netlist and the clock
-  report on the built trees.
+- Core clock skew of 0.705 ns at the slow corner against 0.6 ns, and the outline, which must be
+  derived again from the routed area (54.85%).
+- Metal fill, seal ring, and the whole sign-off run (`make signoff`), which has not been run; the
+  flow's GDS of run 5 exists but no DRC or LVS has read it.
+- Review finding R9: the clock report shows the core skew miss above.
 
 ## Use
 
