@@ -73,9 +73,27 @@ the clock trees added 3,299 cells (85,705 um2) and the outline was derived befor
    hold-buffer area                --                0.75%
    utilization, routed             --                54.85%
    core_clk WNS after the tree     --                -0.045 ns
+   core_clk WNS, extracted         --                -0.201 ns
+   hold WNS, fast, extracted       --                -0.108 ns
    global route overflow           --                0
    detailed route violations       --                0
    ==============================  ================  =================
+
+``signoff run signoff/plywood.toml --only timing`` then read the routed database with parasitics
+extracted afresh, in both modes at the three corners. The groups sdc, constrained, exceptions,
+corners, parasitics and clocks passed; slack and electrical failed::
+
+    fail setup/func/slow_1p08V_125C: -0.20075 ns (at least 0), u_core.u_hit_fifo.capture_data[8]$_DFF_PN0_/Q
+         to u_core.u_hit_fifo.spare_tail[7]$_DFFE_PN0P_/D; 36 of 16755 endpoints miss, by 4.95 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.10813 ns (at least 0), u_core.u_peak_path.u_packer.gen_entry[9].data[29]$_DFF_PN0_/Q
+         to u_core.u_peak_fifo.u_memory.u_macro/A_DIN[29]; 48 of 16714 endpoints miss, by 2.02 ns in all
+    fail slew/func/slow_1p08V_125C: 21 pins over; worst ...gen_bank[1].u_bank.u_memory.u_macro/A_ADDR[3] 0.7663 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 12 pins over; worst ...gen_bank[5].u_bank.u_memory.u_macro/B_DOUT[16] 83.99 fF (at most 64)
+
+The setup miss is the FIFO-to-sequencer path, now at -0.201 ns with extracted wires. The hold misses
+are at the SRAM write-data pins of the peak FIFO at the fast corner, which the repair with
+estimated parasitics left short. The slew and capacitance misses are the wires between the bank
+SRAM pins and their registers in the channels. Each is listed in signoff/pending.
 
 Open after this run: the setup miss on the FIFO-to-sequencer path, whose cause is in the RTL
 (``word_pop`` returns combinationally into the FIFO's spare-queue enables; it must be registered or

@@ -31,13 +31,15 @@ and commit that produced it.
 | utilization | 52% | 52.0% placed, 54.85% routed (core 1.766 x 1.882 mm, die 2.492 x 2.608 mm) | runs 4 and 5 |
 | global route overflow | none | 0 | run 5, 546697e |
 | detailed route | no violation | 0 before antenna repair | run 5, 546697e |
-| core setup after the tree | WNS 0 | -0.045 ns on 11 endpoints (FIFO to sequencer) | run 5, 546697e |
+| core setup, extracted | WNS 0 | -0.201 ns on 36 endpoints (FIFO to sequencer), `signoff --only timing` | run 5, 546697e |
+| hold, extracted | 0 | -0.108 ns on 48 endpoints at the fast corner (peak FIFO A_DIN) | run 5, 546697e |
+| slew, capacitance | Liberty limits | 21 SRAM input pins over slew, 12 SRAM B_DOUT pins over capacitance | run 5, 546697e |
 | insertion delay | at most 3.5 ns | 2.804 ns core, 1.392 ns I/O (clock report, slow, routed) | run 5, 546697e |
 | clock skew | 0.6 ns core, 0.8 ns I/O | 0.705 ns core with SRAM pins (miss), 0.316 ns I/O (clock report, slow, routed) | run 5, 546697e |
 | hold buffers | under 8% of cell area | 0.75% (397 delay cells) | run 5, 546697e |
 | scan flush | all four chains | pass on the routed netlist | run 5, 546697e |
 | static IR drop | 3% per rail | not measured | |
-| DRC, LVS, extracted timing | clean | not run | |
+| DRC, LVS, IR drop | clean, 3% | not run | |
 
 ## Status
 
@@ -56,9 +58,10 @@ Closed:
 
 Open:
 - Cells as placed stand 21% above the planned 31,000, mostly tie cells and repair buffers.
-- The core setup miss after the clock tree on the path from the hit FIFO's show-ahead output
-  through the sequencer's decision back into the FIFO (runs/route_first_pass.rst); its fix is in
-  the RTL.
+- The core setup miss on the path from the hit FIFO's show-ahead output through the sequencer's
+  decision back into the FIFO (runs/route_first_pass.rst); its fix is in the RTL.
+- Hold at the SRAM write-data pins at the fast corner, and slew and capacitance on the bank SRAM
+  pins, from the timing groups of the sign-off command on run 5 (signoff/pending).
 - Core clock skew of 0.705 ns at the slow corner against 0.6 ns, and the outline, which must be
   derived again from the routed area (54.85%).
 - Metal fill, seal ring, and the whole sign-off run (`make signoff`), which has not been run; the
