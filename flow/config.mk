@@ -126,6 +126,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink
                                 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export HOLD_SLACK_MARGIN      = 0.05
 
+# Routing moved the worst setup path by 0.18 ns from its global-route figure,
+# so setup repair keeps 0.2 ns.
+export SETUP_SLACK_MARGIN     = 0.20
+
 # ============================================================================
 # Routing and finish
 # ============================================================================

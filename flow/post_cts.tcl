@@ -16,6 +16,23 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# The Liberty limit of 2.5 ns lets single-drive gates (o21ai_1, nand4_1) run
+# 0.1 pF wires with 1.4 ns slews, and two such stages cost the hit FIFO's
+# show-ahead path 2.4 ns at the slow corner. The flow holds slews to 0.8 ns,
+# so that repair buffers those wires. Sign-off keeps the Liberty limits.
+set_max_transition 0.8 [current_design]
+
+# Hold at the SRAM inputs lost up to 0.15 ns between global and detailed
+# routing, as the branches to the SRAM clock pins in the east column moved.
+# Their clock pins get that much more hold uncertainty in the flow, so that
+# repair leaves the margin there and not at every register.
+set sram_hold_uncertainty 0.20
+foreach entry $::sram_clock_pins {
+  set iterm [lindex $entry 0]
+  set_clock_uncertainty -hold $sram_hold_uncertainty \
+    [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 # ----------------------------------------------------------------------------
 # Tree queries
 # ----------------------------------------------------------------------------
@@ -329,8 +346,9 @@ foreach clock [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 2}]] 
 utl::info FLW 948 "$balance_count balance buffers in the clock trees"
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# Slew, setup and hold repair
 # ----------------------------------------------------------------------------
+repair_design_helper
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
