@@ -24,15 +24,15 @@ include scripts/scripts.mk
 ci: ci-function ci-place
 
 ci-function:
-	signoff run signoff/plywood.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci-function
+	signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-function
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# From an empty flow folder to the GDS, then the whole sign-off run and the
-# project's own scripts. This takes hours and runs outside CI.
+# From the RTL to the GDS, then the whole sign-off run and the project's own
+# scripts. This takes hours and runs outside CI. Stages already built stay,
+# so make clean first for a run from nothing.
 signoff:
-	rm -rf $(addprefix $(FLOW_WORK)/,results logs reports objects)
 	$(ORFS) finish
 	signoff run signoff/plywood.toml -j $(NUM_CORES) --out $(BUILD)/signoff/plywood
 	$(MAKE) --no-print-directory -k scripts IR_FOLDER=$(BUILD)/signoff/plywood/ir

@@ -54,27 +54,27 @@ export DONT_USE_CELLS     = sg13g2_IOPad*
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The outline is derived from the cell area at placement, scan chains and
+# The outline is derived from the cell area as routed, clock trees, hold and
 # repair buffers included, so that cells and SRAMs fill 52% of the core. The
 # SRAM columns and the spine set the width, and the rest of the area goes to
 # the height, which is the logic area south of the bank band. The cell area is
-# that of make ci-place on this outline.
+# that of the routed database of run 6 (1,765.92 x 1,882.44 um core, 55.2%).
 #
 #   SRAMs                10 x 702.83 x 136.97 um           962,666 um2
-#   standard cells       37,948 as placed                  766,475 um2
-#   cells and SRAMs                                      1,729,141 um2
-#   core at 52%          cells and SRAMs / 0.52          3,325,271 um2
+#   standard cells       42,529 as routed                  872,853 um2
+#   cells and SRAMs                                      1,835,519 um2
+#   core at 52%          cells and SRAMs / 0.52          3,529,844 um2
 #   width                2 x 702.83 + 360 um spine        1,765.66 um
 #                        on the 0.48 um site grid         1,765.92 um
-#   height               core area / width                1,883.02 um
-#                        on the 3.78 um row grid          1,882.44 um
+#   height               core area / width                1,998.90 um
+#                        on the 3.78 um row grid          1,999.62 um
 #
 # Each die edge holds the seal ring offset (70 um), the bond pad (70 um) and
 # the pad cell (180 um), and 40 um more are left for the core ring. The core
 # corner is rounded up to 30.24 um, the least common multiple of the 0.48 um
 # site and the 3.78 um row.
 CORE_WIDTH    = 1765.92
-CORE_HEIGHT   = 1882.44
+CORE_HEIGHT   = 1999.62
 EDGE_TO_CORE  = 360
 outline       = $(shell awk -v w=$(CORE_WIDTH) -v h=$(CORE_HEIGHT) -v e=$(EDGE_TO_CORE) 'BEGIN { \
                   g = 30.24; o = g * int((e + g - 0.001) / g); \

@@ -23,10 +23,11 @@ estimate_parasitics -placement
 set_max_transition 0.8 [current_design]
 
 # Hold at the SRAM inputs lost up to 0.15 ns between global and detailed
-# routing, as the branches to the SRAM clock pins in the east column moved.
-# Their clock pins get that much more hold uncertainty in the flow, so that
-# repair leaves the margin there and not at every register.
-set sram_hold_uncertainty 0.20
+# routing, as the branches to the SRAM clock pins in the east column moved,
+# and with 0.2 ns here the peak FIFO's A_DIN still missed by 0.07 ns at
+# sign-off (run 6). Their clock pins get 0.3 ns more hold uncertainty in the
+# flow, so that repair leaves the margin there and not at every register.
+set sram_hold_uncertainty 0.30
 foreach entry $::sram_clock_pins {
   set iterm [lindex $entry 0]
   set_clock_uncertainty -hold $sram_hold_uncertainty \

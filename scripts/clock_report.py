@@ -81,15 +81,23 @@ def run_corner(corner, arguments, build):
     sinks = {}
     pads = {}
     fanout = {}
+    nodes = {}
+    chains = {}
     header = ""
     for number, line in enumerate(table.read_text().splitlines(), 1):
         if line.startswith("#"):
             header = line[1:].strip()
             continue
         fields = line.split("\t")
-        if len(fields) != 6:
+        if fields[0] == "node" and len(fields) == 4:
+            try:
+                nodes[fields[1]] = (float(fields[2]), float(fields[3]))
+            except ValueError:
+                fail(f"{table}:{number}: no arrival on driver {fields[1]}: {line}")
+            continue
+        if len(fields) != 7:
             fail(f"{table}:{number}: unparsed line: {line}")
-        pin, clocks, cell, net, early, late = fields
+        pin, clocks, cell, net, early, late, chain = fields
         try:
             early, late = float(early), float(late)
         except ValueError:
@@ -98,15 +106,59 @@ def run_corner(corner, arguments, build):
             pads[clocks.removeprefix("pad_")] = (early, late)
         else:
             sinks[flat_name(pin)] = (clocks, cell, early, late)
+            chains[flat_name(pin)] = chain.split()
             fanout[net] = fanout.get(net, 0) + 1
     if not sinks:
         fail(f"no sinks at the {corner} corner")
+    for pin, chain in chains.items():
+        unknown = [name for name in chain if name not in nodes]
+        if not chain or unknown:
+            fail(f"{table}: sink {pin} has no complete driver chain")
 
     # Without a tree one net drives thousands of sinks and the arrivals mean nothing
     widest = max(fanout, key=fanout.get)
     if fanout[widest] > MAX_LEAF_SINKS:
         fail(f"net {widest} drives {fanout[widest]} clock sinks; {arguments.odb} has no built clock tree")
-    return header, sinks, pads
+    return header, sinks, pads, nodes, chains
+
+
+def credited_skew(pins, sinks, nodes, chains):
+    """Latest late less earliest early arrival over sink pairs, less the
+    early-to-late difference on the pair's common driver chain."""
+    children = {}
+    latest = {}
+    earliest = {}
+    for pin in pins:
+        chain = chains[pin] + [pin]
+        _, _, early, late = sinks[pin]
+        for parent, child in zip(chain, chain[1:]):
+            children.setdefault(parent, set()).add(child)
+        for name in chain:
+            latest[name] = max(latest.get(name, late), late)
+            earliest[name] = min(earliest.get(name, early), early)
+    worst = float("-inf")
+    pair = None
+    for node, below in children.items():
+        if len(below) < 2:
+            continue
+        credit = nodes[node][1] - nodes[node][0]
+        late_child = max(below, key=lambda name: latest[name])
+        for child in below:
+            if child == late_child:
+                continue
+            skew = latest[late_child] - earliest[child] - credit
+            if skew > worst:
+                worst, pair = skew, (node, late_child, child)
+        early_child = min(below, key=lambda name: earliest[name])
+        for child in below:
+            if child == early_child:
+                continue
+            skew = latest[child] - earliest[early_child] - credit
+            if skew > worst:
+                worst, pair = skew, (node, child, early_child)
+    if pair is None:
+        fail("no two sinks of a domain share a driver chain")
+    return worst, pair
 
 
 def group_of(pin, clock):
@@ -186,9 +238,10 @@ def main():
         "",
         "Arrivals are rising-edge clock arrivals in ns from the clock port, propagated, with",
         "set_timing_derate -early 0.95 -late 1.05. Insertion is the latest late arrival of a",
-        "domain's sinks, the pad cell included. Skew is the latest late arrival less the earliest",
-        "early arrival of the domain's sinks at one corner, SRAM clock pins included, with no",
-        "credit for the common path. The late spread is the latest less the earliest late arrival.",
+        "domain's sinks, the pad cell included. Skew is the worst late arrival of one sink less",
+        "the early arrival of another in the same domain at one corner, SRAM clock pins included,",
+        "less the early-to-late difference at the last driver their clock paths share (common",
+        "path pessimism removal). The late spread is the latest less the earliest late arrival.",
         "",
     ]
 
@@ -237,7 +290,9 @@ def main():
             latest = max(pins, key=lambda pin: sinks[pin][3])
             earliest = min(pins, key=lambda pin: sinks[pin][2])
             insertion = sinks[latest][3]
-            skew = insertion - sinks[earliest][2]
+            uncredited = insertion - sinks[earliest][2]
+            skew, (common, late_pin, early_pin) = credited_skew(pins, sinks, corners[corner][3],
+                                                                corners[corner][4])
             flop_skew = max(sinks[pin][3] for pin in flop_pins) - min(sinks[pin][2] for pin in flop_pins)
             spread = insertion - min(sinks[pin][3] for pin in pins)
             limit = SKEW_LIMIT_NS[clock]
@@ -247,11 +302,14 @@ def main():
             rows.append([clock, corner, len(pins), f"{pad_late:.3f}", f"{insertion:.3f}",
                          f"{INSERTION_LIMIT_NS:.1f}", "pass" if insertion_ok else "FAIL",
                          f"{skew:.3f}", f"{limit:.1f}", "pass" if skew_ok else "FAIL",
-                         f"{flop_skew:.3f}", f"{spread:.3f}"])
+                         f"{uncredited:.3f}", f"{flop_skew:.3f}", f"{spread:.3f}"])
             report.append(f"{clock} {corner}: latest sink {latest}, earliest sink {earliest}")
+            report.append(f"{clock} {corner}: worst credited pair diverges at {common}, "
+                          f"late side {late_pin}, early side {early_pin}")
     header = ["domain", "corner", "sinks", "pad cell", "insertion", "limit", "verdict",
-              "skew", "limit", "verdict", "flops alone", "late spread"]
-    report += ["", "Insertion and skew; the flops-alone skew leaves out the SRAM clock pins", ""]
+              "skew", "limit", "verdict", "no credit", "flops alone", "late spread"]
+    report += ["", "Insertion and skew; the no-credit and flops-alone figures are uncredited,",
+               "and the flops-alone figure leaves out the SRAM clock pins", ""]
     report += table(rows, header)
 
     passed = all(verdicts)

@@ -76,11 +76,62 @@ set_timing_derate -late  1.05
 # Sinks
 # ----------------------------------------------------------------------------
 # Every clock pin of an edge-triggered register, the SRAM clock pins included,
-# with its net and the rising-edge arrival early and late. A pin that no clock reaches is
-# written with the clock "none", so the report can fail on it.
+# with its net, the rising-edge arrival early and late, and its driver chain.
+# A pin that no clock reaches is written with the clock "none", so the report
+# can fail on it.
 set sinks [all_registers -edge_triggered -clock_pins]
 set stream [open $output w]
 puts $stream "# corner $corner, $parasitics"
+
+# Driver chain of each sink, from the pad to its leaf buffer, for the
+# common-path credit. Each driver output is written once as a node line.
+array set parent_of {}
+proc driver_of {pin} {
+    foreach candidate [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $candidate direction] eq "output"} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+proc clock_input_of {driver} {
+    foreach candidate [get_pins -of_objects [get_cells -of_objects $driver]] {
+        if {[get_property $candidate direction] eq "input" && [llength [get_property $candidate clocks]] > 0} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+proc chain_of {pin stream} {
+    set chain {}
+    set driver [driver_of $pin]
+    while {$driver ne ""} {
+        set name [get_full_name $driver]
+        if {[info exists ::parent_of($name)]} {
+            return [concat [chain_from $name] $chain]
+        }
+        set input [clock_input_of $driver]
+        set upper [expr {$input eq "" ? "" : [driver_of $input]}]
+        set ::parent_of($name) [expr {$upper eq "" ? "" : [get_full_name $upper]}]
+        puts $stream [join [list node $name [get_property $driver arrival_min_rise] \
+            [get_property $driver arrival_max_rise]] "\t"]
+        set chain [linsert $chain 0 $name]
+        set driver $upper
+    }
+    return $chain
+}
+
+proc chain_from {name} {
+    set chain {}
+    while {$name ne ""} {
+        set chain [linsert $chain 0 $name]
+        set name $::parent_of($name)
+    }
+    return $chain
+}
+
 foreach pin $sinks {
     set clocks {}
     foreach clock [get_property $pin clocks] {
@@ -93,7 +144,8 @@ foreach pin $sinks {
     set late  [get_property $pin arrival_max_rise]
     set cell  [get_property [get_cells -of_objects $pin] ref_name]
     set net   [get_full_name [get_nets -of_objects $pin]]
-    puts $stream [join [list [get_full_name $pin] [join $clocks ,] $cell $net $early $late] "\t"]
+    set chain [chain_of $pin $stream]
+    puts $stream [join [list [get_full_name $pin] [join $clocks ,] $cell $net $early $late [join $chain " "]] "\t"]
 }
 
 # Clock pads: arrival at the output of each pad cell
@@ -104,7 +156,7 @@ foreach port {core_clk io_clk} {
         exit 1
     }
     puts $stream [join [list [get_full_name $pad_output] pad_$port pad - \
-        [get_property $pad_output arrival_min_rise] [get_property $pad_output arrival_max_rise]] "\t"]
+        [get_property $pad_output arrival_min_rise] [get_property $pad_output arrival_max_rise] -] "\t"]
 }
 close $stream
 puts "clock_report: corner $corner, [llength $sinks] sinks written to $output"
