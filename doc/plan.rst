@@ -198,26 +198,27 @@ row 140 um inside the die edge (70 um of seal-ring offset and the 70 um bond pad
 each direction. The west and east rows each hold 22 pads of 80 um (1,760 um) between 320 um corner
 allowances, so the die must be at least 2,400 um tall.
 
-The plan's first estimate was a core of 1.72 x 1.80 mm. The outline is now derived from the cell
-area measured at placement (run 4 of the run table, scan chains and repair buffers included) so that
-standard cells and macros fill 52% of the core, as below. The width is set by the two SRAM columns
-and the spine, and the rest of the area goes to the height, which is the logic area south of the bank
-band. The outline is fixed again at RTL freeze.
+The plan's first estimate was a core of 1.72 x 1.80 mm. At RTL freeze the outline is derived from the
+cell area of the routed database of run 6 of the run table (clock trees, hold and repair buffers,
+scan and tie cells included, 55.2% of the placement-derived core of 1,765.92 x 1,882.44 um), so that
+standard cells and macros fill 52% of the core, as below. The width is set by the two SRAM columns and
+the spine, and the rest of the area goes to the height, which is the logic area south of the bank
+band.
 
-.. table:: Outline
+.. table:: Outline at RTL freeze
 
    ==========================  =======================================  ===============
    Quantity                    Derivation                               Value
    ==========================  =======================================  ===============
-   standard cells              37,948 as placed                         766,475 um2
-   cells and SRAMs             plus 10 x 96,267 um2                     1,729,141 um2
-   core area at 52%            cells and SRAMs / 0.52                   3,325,271 um2
+   standard cells              42,529 as routed                         872,853 um2
+   cells and SRAMs             plus 10 x 96,267 um2                     1,835,519 um2
+   core area at 52%            cells and SRAMs / 0.52                   3,529,844 um2
    core width                  2 x 702.83 um + 360 um spine, on the     1,765.92 um
                                0.48 um site grid
-   core height                 core area / width, on the 3.78 um row    1,882.44 um
+   core height                 core area / width, on the 3.78 um row    1,999.62 um
                                grid
    die                         core + 2 x 362.88 um                     2,491.68 x
-                                                                        2,608.20 um
+                                                                        2,725.38 um
    ==========================  =======================================  ===============
 
 The die edge to the core is 362.88 um, the 360 um of pad ring and core ring rounded up to the common
@@ -260,7 +261,9 @@ the filter and centroid and to the FIFOs' core-side ports. The ten SRAM clock pi
 the flip-flops, with no intended offset. The skew budget of 0.6 ns is shared as 0.3 ns of tree
 imbalance, 0.15 ns of OCV on the branches below the trunk and 0.15 ns between gated and free branches.
 The SRAM input hold (1.03 ns slow, 0.40 ns fast) is met with delay cells on the pins that flip-flops
-drive directly.
+drive directly. Skew is measured with 5% early and late derates, as the latest late arrival of one
+sink less the earliest early arrival of another, less the early-to-late difference on the clock path
+the two share.
 
 The I/O tree runs from the mid-north pad to the FIFOs' I/O-side ports and the two port-register
 clusters. Insertion is at most 3.5 ns from each pad and skew at most 0.8 ns in the I/O domain.
@@ -300,8 +303,8 @@ The bank pipeline reads the accumulator and writes it later, so its ordering rul
 before its RTL was written (``make model``, outside CI). The models are described in PLYWOOD-BDD Bank
 Models.
 
-10.2 Testbench and sign-off
----------------------------
+10.2 Testbench
+--------------
 
 The top-level testbench is written from the Interface Specification and compares every record with
 the reference model. Its eleven runs cover every line and branch of the RTL. Three mutants of the
@@ -324,6 +327,17 @@ below. No proof of these was completed, because the sign-off command's own proof
    filter's idle test (``maximum_filter``)     slot, so the assembly is never busy when a marker is
                                                at the head of the buffer
    ==========================================  ===================================================
+
+10.3 RTL freeze
+---------------
+
+The RTL is frozen at commit ad1d59c, whose RTL and design list are those of commit 26cba64. The
+sign-off timing of run 6 (setup +0.184 ns at the slow corner) called for no RTL change. From the
+freeze on, CI also runs line and branch coverage, and an RTL change needs a reason from a report, a
+review finding or a failing test, given in its run record.
+
+10.4 Sign-off
+-------------
 
 Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and
 ``shift`` at the slow, typical and fast corners. The chip is one level, so flat timing across a

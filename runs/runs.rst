@@ -17,12 +17,13 @@ did not reach.
    3     c33601f     place    -0.560        -18.53        +2.595        --     --        --     52.0%        ``place_outline_repair.rst``
    4     b99cc7f     place    +0.226        0.000         +2.598        --     0         --     52.0%        ``place_outline_repair.rst``
    5     546697e     route    -0.201        -4.95         --            -0.108 0         0      54.85%       ``route_first_pass.rst``
+   6     a94fa3f     route    +0.184        0.000         --            -0.072 0         0      55.22%       ``route_run6.rst``
    ====  ==========  =======  ============  ============  ============  =====  ========  =====  ===========  ===========================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in
 fdf9bf3 and f0c5605, at a filter width of 16. Placement timing uses ideal clocks and placement
 parasitics. The overflow of runs 2 and 4 comes from a trial global route of the placed database.
-Run 5 gives slack and hold from ``signoff run --only timing`` on the routed database with extracted
+Runs 5 and 6 give slack and hold from ``signoff run --only timing`` on the routed database with extracted
 parasitics (worst of every mode and corner), the router's violation count and the utilization of
-the routed database. From run 3 on, the flow times ``constraints/flow.sdc`` and stitches the four scan chains; the
+the routed database. Run 6 started from the placement of run 5. From run 3 on, the flow times ``constraints/flow.sdc`` and stitches the four scan chains; the
 figures are the same against ``constraints/func.sdc``.
