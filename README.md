@@ -6,9 +6,9 @@ frame, finds the local maxima above a threshold row by row, and sends each maxim
 sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock, ten two-port SRAMs
 and 72 pads.
 
-<img src="runs/pictures/route_run5.png" width="360" alt="routed chip, run 5">
+<img src="runs/pictures/route_run6.png" width="360" alt="routed chip, run 6">
 
-The picture shows run 5 (commit 546697e) after routing: hit FIFO and peak FIFO at the top, the
+The picture shows run 6 (commit a94fa3f, placement of run 5) after routing: hit FIFO and peak FIFO at the top, the
 eight accumulator banks in two columns with their channels, and the logic in the spine and the south.
 
 **The chip is not signed off.** Only `SIGNOFF PASS` from the `signoff` command counts as sign-off, and
@@ -21,27 +21,30 @@ and commit that produced it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | WNS +0.226 ns at placement, ideal clocks | run 4, b99cc7f |
-| I/O clock | 50 MHz (20 ns) | WNS +2.598 ns at placement, ideal clocks | run 4, b99cc7f |
+| core clock | 137 MHz (7.299 ns) | WNS +0.184 ns, extracted, slow corner (`signoff --only timing`) | run 6, a94fa3f |
+| I/O clock | 50 MHz (20 ns) | WNS +3.853 ns, flow report after routing, slow corner | run 6, a94fa3f |
 | cycles per hit (workload) | at most 4.1 | 4.007 | `+test=workload`, 01308c7 |
 | row drain | 768 / FILTER_WIDTH | 96.21 cycles (width 8) | `+test=sparse`, 01308c7 |
 | coverage | 90% lines and branches | 100% and 100% | `--only coverage`, 01308c7 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `--only mutants`, 01308c7 |
-| cells as placed | about 31,000 | 37,948 placed, 41,858 routed (3,299 clock tree, 2,556 ties) | runs 4 and 5 |
-| utilization | 52% | 52.0% placed, 54.85% routed (core 1.766 x 1.882 mm, die 2.492 x 2.608 mm) | runs 4 and 5 |
-| global route overflow | none | 0 | run 5, 546697e |
-| detailed route | no violation | 0 before antenna repair | run 5, 546697e |
-| core setup, extracted | WNS 0 | -0.201 ns on 36 endpoints (FIFO to sequencer), `signoff --only timing` | run 5, 546697e |
-| hold, extracted | 0 | -0.108 ns on 48 endpoints at the fast corner (peak FIFO A_DIN) | run 5, 546697e |
-| slew, capacitance | Liberty limits | 21 SRAM input pins over slew, 12 SRAM B_DOUT pins over capacitance | run 5, 546697e |
-| insertion delay | at most 3.5 ns | 2.804 ns core, 1.392 ns I/O (clock report, slow, routed) | run 5, 546697e |
-| clock skew | 0.6 ns core, 0.8 ns I/O | 0.705 ns core with SRAM pins (miss), 0.316 ns I/O (clock report, slow, routed) | run 5, 546697e |
-| hold buffers | under 8% of cell area | 0.75% (397 delay cells) | run 5, 546697e |
+| cells as placed | about 31,000 | 37,948 placed (run 4), 42,529 routed (run 6; 3,299 clock tree, 2,556 ties) | runs 4 and 6 |
+| utilization | 52% | 52.0% placed (run 4), 55.22% routed (run 6, core 1.766 x 1.882 mm) | runs 4 and 6 |
+| global route overflow | none | 0 | run 6, a94fa3f |
+| detailed route | no violation | 0 | run 6, a94fa3f |
+| hold, extracted | 0 | -0.072 ns on 5 endpoints at the fast corner (peak FIFO A_DIN) | run 6, a94fa3f |
+| slew, capacitance | Liberty limits | 22 SRAM input pins over slew, 7 SRAM B_DOUT pins over capacitance | run 6, a94fa3f |
+| insertion delay | at most 3.5 ns | 2.854 ns core, 1.378 ns I/O (clock report, slow, routed) | run 6, a94fa3f |
+| clock skew | 0.6 ns core, 0.8 ns I/O | 0.626 ns core with SRAM pins (miss), 0.182 ns I/O (clock report, slow, common path credited) | run 6, a94fa3f |
+| hold buffers | under 8% of cell area | 1.44% (770 delay cells) | run 6, a94fa3f |
 | scan flush | all four chains | pass on the routed netlist | run 5, 546697e |
-| static IR drop | 3% per rail | not measured | |
-| DRC, LVS, IR drop | clean, 3% | not run | |
+| DRC, main rules | clean | Pad.fR only (not counted by sign-off), flow GDS without fill and seal ring | run 6, a94fa3f |
+| static IR drop, LVS, density | 3%, clean | not run | |
 
 ## Status
+
+RTL freeze is at commit ad1d59c (RTL unchanged since 26cba64). The die outline for 52% core
+utilization, derived from the routed cell area of run 6, is a core of 1,765.92 x 1,999.62 um in a die
+of 2,491.68 x 2,725.38 um (doc/plan.rst, section 7.1).
 
 Closed:
 - Specification (doc/interface.rst, doc/plan.rst), integration notes and the review table R1 to R15
@@ -49,23 +52,23 @@ Closed:
 - Murphi models of the bank operations and the bank pipeline (`make model`), with every rejected rule
   shown failing.
 - Full-size RTL of every unit with the ten SRAMs, the reference model and the self-checking testbench
-  (eleven runs, all passing).
+  (eleven runs, all passing), 100% line and branch coverage.
 - Constraints for `func` and `shift`, and the flow through placement on the designed floorplan
-  with the four scan chains stitched, at 52% utilization (runs/place_outline_repair.rst).
+  with the four scan chains stitched (runs/place_outline_repair.rst).
 - `FILTER_WIDTH` set to 8 from the first synthesis (runs/place_filter_width.rst).
 - Clock trees with the SRAM clock pins balanced with the flops, and global and detailed routing
-  with no overflow and no router violation (run 5).
+  with no overflow and no router violation (runs 5 and 6).
+- Core setup after routing, met at sign-off with +0.184 ns (run 6, runs/route_run6.rst), without an
+  RTL change.
 
 Open:
 - Cells as placed stand 21% above the planned 31,000, mostly tie cells and repair buffers.
-- The core setup miss on the path from the hit FIFO's show-ahead output through the sequencer's
-  decision back into the FIFO (runs/route_first_pass.rst); its fix is in the RTL.
-- Hold at the SRAM write-data pins at the fast corner, and slew and capacitance on the bank SRAM
-  pins, from the timing groups of the sign-off command on run 5 (signoff/pending).
-- Core clock skew of 0.705 ns at the slow corner against 0.6 ns, and the outline, which must be
-  derived again from the routed area (54.85%).
-- Metal fill, seal ring, and the whole sign-off run (`make signoff`), which has not been run; the
-  flow's GDS of run 5 exists but no DRC or LVS has read it.
+- Hold at five SRAM write-data pins at the fast corner, and slew and capacitance on bank SRAM pins
+  (run 6, signoff/pending), which a scripted ECO on the routed database is to repair.
+- Core clock skew of 0.626 ns at the slow corner against 0.6 ns (run 6, common path credited).
+- Utilization of 55.22% on run 6, which the outline above corrects for the next pass.
+- Metal fill, seal ring, DRC and LVS of the final GDS, power and IR drop, and the whole sign-off run
+  (`make signoff`), which has not been run.
 - Review finding R9: the clock report shows the core skew miss above.
 
 ## Use
@@ -78,7 +81,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/plywood.toml --only lock,design,bench,mutants`, the flow through
+It runs `signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants`, the flow through
 placement, `signoff run --early` on the placed database and the floorplan check. Other targets:
 
 | Target | What it does |
