@@ -72,12 +72,12 @@ reason = "Gray-coded FIFO pointers from core_clk into io_clk, one bit changing p
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_accumulator.u_sequencer.ready_q"]
+from   = ["u_core.u_accumulator.u_sequencer.core_ready"]
 reason = "the core ready flag, a level that rises once after the bank clear, into io_clk for hit_ready"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_accumulator.u_config.flag_order_q", "u_core.u_accumulator.u_config.flag_address_q"]
+from   = ["u_core.u_accumulator.u_config.flag_order", "u_core.u_accumulator.u_config.flag_address"]
 reason = "sticky error flags, each a level synchronized on its own into io_clk for status"
 
 # In shift every scan flop takes its scan input, so that mode is not searched
