@@ -19,6 +19,10 @@ UTILIZATION_PCT = 52.0
 # derived from a measured run, so a run outside this band means it must be
 # derived again.
 UTILIZATION_TOLERANCE_PCT = 1.5
+# The target holds for the routed chip. Clock trees, hold and repair buffers
+# grew the standard-cell area from 765,475 um2 placed to 872,853 um2 routed in
+# run 6, so a placed database is judged on its area times that growth.
+ROUTED_GROWTH = 872853.0 / 765475.0
 KEEP_OUT_UM = 20.0
 BANK_CHANNEL_UM = 100.0
 MIN_DIE_HEIGHT_UM = 2400.0
@@ -150,12 +154,19 @@ def check_design(odb, block):
 
     # Utilization
     in_core = [inst for inst in insts if inst.getMaster().getType() in ("CORE", "BLOCK")]
+    macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                     for inst in in_core if inst.getMaster().getType() == "BLOCK")
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in in_core)
     utilization = 100.0 * cell_area / (core.dx() * core.dy())
-    needed = cell_area / (UTILIZATION_PCT / 100.0) / um ** 2 / 1e6
-    report(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, "utilization",
-           f"{utilization:.1f}% of the core against {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT}%"
-           f" ({UTILIZATION_PCT:.0f}% needs a core of {needed:.3f} mm2)")
+    has_tree = any(inst.getName().startswith("clkbuf_") for inst in insts)
+    growth = 1.0 if has_tree else ROUTED_GROWTH
+    expected_area = macro_area + (cell_area - macro_area) * growth
+    expected = 100.0 * expected_area / (core.dx() * core.dy())
+    needed = expected_area / (UTILIZATION_PCT / 100.0) / um ** 2 / 1e6
+    stage = "with the clock tree" if has_tree else f"placed, {expected:.1f}% after {growth:.3f} times the cell area"
+    report(abs(expected - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, "utilization",
+           f"{utilization:.1f}% of the core ({stage}) against {UTILIZATION_PCT:.0f} +/- "
+           f"{UTILIZATION_TOLERANCE_PCT}% routed ({UTILIZATION_PCT:.0f}% needs a core of {needed:.3f} mm2)")
 
     # SRAM slots
     srams = {}
