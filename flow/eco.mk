@@ -1,0 +1,21 @@
+# ============================================================================
+# eco.mk    Post-route ECO on the final database
+# ============================================================================
+
+FLOW_ECO_RESULT   = $(FLOW_WORK)/results/ihp-sg13g2/plywood/eco
+FLOW_ECO_NETLIST ?= $(FLOW_RESULT)/1_2_yosys.v
+FLOW_ECO_SCRIPT   = $(abspath flow/eco.tcl)
+
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco ECO_BASE=$(abspath $(FLOW_RESULT))
+
+.PHONY: eco
+
+# The ECO reads the base variant's 6_final.odb and writes 6_1_fill.odb of the
+# eco variant, from which ORFS writes the final views. Sign-off reads the
+# synthesized netlist beside them.
+eco:
+	mkdir -p $(FLOW_ECO_RESULT)
+	ln -sf $(abspath $(FLOW_ECO_NETLIST)) $(FLOW_ECO_RESULT)/1_2_yosys.v
+	$(ORFS_ECO) RUN_SCRIPT=$(FLOW_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS_ECO) do-6_report do-gds
+	cp $(FLOW_ECO_RESULT)/6_1_fill.sdc $(FLOW_ECO_RESULT)/6_final.sdc

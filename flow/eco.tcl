@@ -1,0 +1,263 @@
+# ============================================================================
+# eco.tcl    Post-route hold, SRAM slew and load repair
+# ============================================================================
+
+set base_dir    $::env(ECO_BASE)
+set results_dir $::env(RESULTS_DIR)
+set objects_dir $::env(OBJECTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set_thread_count $::env(NUM_CORES)
+
+set step_start [clock seconds]
+proc step_done {name} {
+  global step_start
+  set now [clock seconds]
+  utl::info FLW 961 [format "%-28s %5d s" $name [expr {$now - $step_start}]]
+  set step_start $now
+}
+
+# ============================================================================
+# Design, constraints and parasitics
+# ============================================================================
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib_file
+  }
+}
+read_db $base_dir/6_final.odb
+
+# The project SDC is read rather than the flow's copy of it, which carries
+# the extra hold uncertainty that clock tree synthesis put on the SRAM clock
+# pins. Hold is repaired here against the sign-off uncertainty of 0.05 ns.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Parasitics per corner
+# Sign-off scales the nominal extraction by corner: 12% more wire capacitance
+# at the slow corner and 12% less at the fast one. The final report of the
+# base run extracted the routed database with the platform rules, and that
+# SPEF is read here with the same scales. Extraction is not run before the
+# database is written, because it reorders the wires and drops the router's
+# patches.
+set corner_cap_scale {slow 1.12 fast 0.88}
+proc read_corner_spefs {nominal_file prefix} {
+  global corner_cap_scale objects_dir
+  set channel [open $nominal_file r]
+  set nominal [read $channel]
+  close $channel
+  dict for {corner scale} $corner_cap_scale {
+    set spef_file $objects_dir/${prefix}_$corner.spef
+    set channel [open $spef_file w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner $spef_file
+  }
+}
+read_corner_spefs $base_dir/6_final.spef 6_eco_base
+step_done "load and parasitics"
+
+# ----------------------------------------------------------------------------
+# Figures before repair
+# ----------------------------------------------------------------------------
+proc report_figures {stage} {
+  foreach corner {slow fast} {
+    utl::info FLW 962 [format "%-8s %-5s setup %7.3f ns  hold %7.3f ns" $stage $corner \
+      [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] max] 3] \
+      [sta::format_time [sta::worst_slack_scene [sta::find_scene $corner] min] 3]]
+  }
+}
+report_figures before
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -corner fast -group_path_count 20 -format end
+
+# Instances as routed, to find what the repairs change
+set block [ord::get_db_block]
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+# ============================================================================
+# Repairs
+# ============================================================================
+remove_fillers
+source [file join [file dirname [info script]] pre_global_route.tcl]
+global_route -start_incremental
+
+# SRAM pins
+# The SRAM inputs allow 0.595 ns of slew and its outputs 64 fF of load, both
+# at the slow corner, and the long wires of the bank band exceed them. An
+# input slower than 0.5 ns gets a buffer at its pin, and an output loaded
+# with more than 56 fF a buffer at its pin that drives the net, so that both
+# keep margin once the new wires are routed and extracted.
+set sram_slew_target 0.50
+set sram_load_target 56e-15
+set sram_buffer_cell sg13g2_buf_4
+set slow_scene [sta::find_scene slow]
+set dbu [$block getDbUnitsPerMicron]
+set sram_inputs  0
+set sram_outputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set location [lmap value [lrange [$iterm getAvgXY] 1 2] {expr {$value / double($dbu)}}]
+    if {[$iterm isInputSignal 0] && [get_property $pin slew_max] > $sram_slew_target} {
+      insert_buffer -buffer_cell $sram_buffer_cell -load_pins $pin -location $location \
+        -buffer_name sram_input -net_name sram_input_net
+      incr sram_inputs
+    } elseif {[$iterm isOutputSignal 0]
+              && [[get_nets -of_objects $pin] capacitance $slow_scene max] > $sram_load_target} {
+      insert_buffer -buffer_cell $sram_buffer_cell -net [get_nets -of_objects $pin] -location $location \
+        -buffer_name sram_output -net_name sram_output_net
+      incr sram_outputs
+    }
+  }
+}
+utl::info FLW 968 "Buffers at $sram_inputs SRAM inputs and $sram_outputs SRAM outputs"
+step_done "SRAM buffers"
+
+# Hold at both corners
+set hold_margin 0.03
+repair_timing -hold -hold_margin $hold_margin -verbose
+step_done "repair hold"
+
+# Remaining hold endpoints
+# repair_timing can leave endpoints whose driver it will not buffer. Each
+# gets a delay cell at its own pin, where setup allows it.
+set delay_cell  sg13g2_dlygate4sd3_1
+set setup_floor 1.0
+set delay_count 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+                -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin slack_max] < $setup_floor} {
+    utl::warn FLW 964 "No delay cell at [get_full_name $pin]: setup slack below $setup_floor ns"
+    continue
+  }
+  set location [lmap value [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] {expr {$value / double($dbu)}}]
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $location \
+    -buffer_name hold_eco -net_name hold_eco_net
+  incr delay_count
+}
+utl::info FLW 965 "$delay_count delay cells at remaining hold endpoints"
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# Cells that kept their master are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed $name]
+      && [lindex [dict get $routed $name] 0] eq [$inst getMaster]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Touched nets
+# Every net on a new, resized or moved cell loses its wires, so that the
+# router connects it afresh from the new guides.
+set touched [dict create]
+set added 0
+set added_area 0.0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[dict exists $routed $name]} {
+    if {[dict get $routed $name] eq [list $master {*}[$inst getLocation]]} {
+      continue
+    }
+    if {[lindex [dict get $routed $name] 0] ne $master} {
+      incr resized
+    }
+  } else {
+    incr added
+    set added_area [expr {$added_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 966 [format "%d cells added (%.1f um2), %d resized, %d nets to route again" \
+  $added $added_area $resized [dict size $touched]]
+global_route -end_incremental -allow_congestion
+step_done "legalize and global route"
+
+# ============================================================================
+# Routing
+# ============================================================================
+set route_args [list -output_drc $reports_dir/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+step_done "detailed route"
+
+# Antennas
+# Rerouted nets can break the antenna rules again, so diodes and a route
+# follow until the check is clean or three rounds have passed. The check
+# decides each round, because repair_antennas reports a repair even where it
+# found no violation, and a needless route costs seven minutes.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  repair_antennas
+  detailed_route {*}$route_args
+  step_done "antenna round $round"
+}
+check_antennas -report_file $reports_dir/6_eco_antennas.log
+if {[drt::detailed_route_num_drvs] > 0} {
+  utl::warn FLW 969 "[drt::detailed_route_num_drvs] routing violations left, listed in 6_eco_drc.rpt"
+}
+
+# ============================================================================
+# Fill and output
+# ============================================================================
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  utl::error FLW 967 "Nets left unrouted after the ECO"
+}
+write_db $results_dir/6_1_fill.odb
+write_sdc $results_dir/6_1_fill.sdc
+step_done "fill and write"
+
+# ----------------------------------------------------------------------------
+# Figures after repair
+# ----------------------------------------------------------------------------
+# The written database is extracted as sign-off does it, as a check of the
+# ECO. The final report extracts it again for the hand-off SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $objects_dir/6_eco_nominal.spef
+read_corner_spefs $objects_dir/6_eco_nominal.spef 6_eco
+report_figures after
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -corner fast -group_path_count 20 -format end
+step_done "extraction and report"
