@@ -244,6 +244,7 @@ check_placement -verbose
 if {![design_is_routed]} {
   utl::error FLW 967 "Nets left unrouted after the ECO"
 }
+source [file join [file dirname [file normalize [info script]]] port_layer.tcl]
 write_db $results_dir/6_1_fill.odb
 write_sdc $results_dir/6_1_fill.sdc
 step_done "fill and write"
