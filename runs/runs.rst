@@ -18,6 +18,7 @@ did not reach.
    4     b99cc7f     place    +0.226        0.000         +2.598        --     0         --     52.0%        ``place_outline_repair.rst``
    5     546697e     route    -0.201        -4.95         --            -0.108 0         0      54.85%       ``route_first_pass.rst``
    6     a94fa3f     route    +0.184        0.000         --            -0.072 0         0      55.22%       ``route_run6.rst``
+   7     ad1d59c     route    -0.225        -2.891        --            +0.032 0         0      52.04%       ``route_run7.rst``
    ====  ==========  =======  ============  ============  ============  =====  ========  =====  ===========  ===========================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in
