@@ -62,14 +62,21 @@ Closed:
   RTL change.
 
 Open:
-- Cells as placed stand 21% above the planned 31,000, mostly tie cells and repair buffers.
-- Hold at five SRAM write-data pins at the fast corner, and slew and capacitance on bank SRAM pins
-  (run 6, signoff/pending), which a scripted ECO on the routed database is to repair.
-- Core clock skew of 0.626 ns at the slow corner against 0.6 ns (run 6, common path credited).
-- Utilization of 55.22% on run 6, which the outline above corrects for the next pass.
-- Metal fill, seal ring, DRC and LVS of the final GDS, power and IR drop, and the whole sign-off run
-  (`make signoff`), which has not been run.
-- Review finding R9: the clock report shows the core skew miss above.
+- Core setup on run 7 (the clean pass on the 52% outline): -0.225 ns on 32 endpoints, on the hit
+  FIFO's spare-queue path through the sequencer (runs/route_run7.rst). Run 6 met it from the same
+  RTL, so an RTL change (a registered pop or a skid buffer) is called for after the freeze.
+- Slew at 22 SRAM inputs and load at 12 SRAM outputs (run 7). The routed-database ECO (`make -f
+  Makefile -f flow/eco.mk eco`) cleared these and the hold misses on run 6, but the sign-off
+  configuration does not read its result yet.
+- Cells as placed stand 22% above the planned 31,000, mostly tie cells and repair buffers.
+- Core clock skew of 0.626 ns at the slow corner against 0.6 ns (run 6, common path credited), not
+  yet measured on run 7 (review finding R9).
+- Seal ring and metal fill (a script in progress, not committed), DRC and LVS of the final GDS,
+  power and IR drop on the final database, and the whole sign-off run (`make signoff`), which has
+  not been run.
+
+Routed utilization is 52.04% on run 7 (clean clone of ad1d59c, 114 minutes to the GDS), with no
+global-route overflow, no router violation and hold met at every corner.
 
 ## Use
 
