@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/dual_clock_fifo.sv",
+    "rtl/register_slice.sv",
     "rtl/input_interface.sv",
     "rtl/output_interface.sv",
     "rtl/status_output.sv",

@@ -23,6 +23,7 @@ hit passes them.
    ======================  ========  =========================================================
    input interface         io_clk    input bus, registered ``hit_ready``
    hit FIFO                both      256 x 18-bit words in a two-port SRAM, Gray pointers
+   word slice              core_clk  two-entry register slice between hit FIFO and sequencer
    row sequencer           core_clk  word decode, frame state, drain control, credits, markers
    configuration           core_clk  programmed and working copies, flags, read-back
    scatter lanes (2)       core_clk  template rows into column-pair requests
@@ -35,7 +36,9 @@ hit passes them.
    output interface        io_clk    two 16-bit words a record, registered ``peak_valid``
    ======================  ========  =========================================================
 
-The sequencer takes one word from the hit FIFO at a time. Configuration words take one cycle. A hit
+The sequencer takes one word from the hit FIFO at a time, through a two-entry register slice: the
+sequencer's pop decision depends on the word it sees, and the slice keeps that decision off the
+FIFO's spare-queue enables, while one word a cycle still passes. Configuration words take one cycle. A hit
 at row ``y`` takes ``ceil(n / 2)`` cycles for ``n`` active template rows. Before it is scattered,
 every row up to ``y - 5`` is drained, because a hit touches rows ``y - 3`` to ``y + 3`` and the drain
 of row ``R`` reads rows ``R - 1`` to ``R + 1``. An end of frame drains the remaining rows. Read-backs,
@@ -331,10 +334,19 @@ below. No proof of these was completed, because the sign-off command's own proof
 10.3 RTL freeze
 ---------------
 
-The RTL is frozen at commit ad1d59c, whose RTL and design list are those of commit 26cba64. The
+The RTL was frozen at commit ad1d59c, whose RTL and design list are those of commit 26cba64. The
 sign-off timing of run 6 (setup +0.184 ns at the slow corner) called for no RTL change. From the
 freeze on, CI also runs line and branch coverage, and an RTL change needs a reason from a report, a
 review finding or a failing test, given in its run record.
+
+One change followed the freeze. Sign-off timing of run 7 (the clean pass on the 52% outline) missed
+setup by 0.225 ns on 32 endpoints, from the hit FIFO's spare count through the sequencer's pop
+decision back into the FIFO's spare-queue head, the same path that missed by 0.201 ns on run 5. The
+register slice ``u_word_slice`` (``register_slice``) now stands between the FIFO and the sequencer,
+so the FIFO's pop is a register output. The bench passes all its runs with ``cycles_per_hit``
+unchanged at 4.007, coverage stays above 90% of lines and branches, and the mutants check passes
+with the same three survivors as before (section 10.2). The RTL of the frozen design is that of the
+commit that adds the slice; runs from 8 on use it.
 
 10.4 Sign-off
 -------------

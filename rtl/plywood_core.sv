@@ -60,6 +60,9 @@ module plywood_core #(
     logic [8:0]  hit_fifo_space;
     logic        hit_fifo_write;
     logic [17:0] hit_fifo_write_data;
+    logic        fifo_word_valid;
+    logic [17:0] fifo_word;
+    logic        fifo_word_pop;
     logic        word_valid;
     logic [17:0] word;
     logic        word_pop;
@@ -89,9 +92,24 @@ module plywood_core #(
         .write_ready (unused_hit_fifo_ready),
         .read_clk    (core_clk),
         .read_rst_n  (core_rst_n),
-        .read_valid  (word_valid),
-        .read_data   (word),
-        .read_pop    (word_pop)
+        .read_valid  (fifo_word_valid),
+        .read_data   (fifo_word),
+        .read_pop    (fifo_word_pop)
+    );
+
+    // The sequencer's pop depends on the word it sees; the slice keeps that
+    // decision off the FIFO's spare-queue enables
+    register_slice #(
+        .WIDTH (18)
+    ) u_word_slice (
+        .clk       (core_clk),
+        .rst_n     (core_rst_n),
+        .in_valid  (fifo_word_valid),
+        .in_data   (fifo_word),
+        .in_pop    (fifo_word_pop),
+        .out_valid (word_valid),
+        .out_data  (word),
+        .out_pop   (word_pop)
     );
 
     // ------------------------------------------------------------------------
