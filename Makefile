@@ -15,6 +15,8 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include scripts/scripts.mk
+include flow/eco.mk
+include flow/gds.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -30,12 +32,25 @@ ci-function:
 # Sign-off
 # ----------------------------------------------------------------------------
 # From the RTL to the GDS, then the whole sign-off run and the project's own
-# scripts. This takes hours and runs outside CI. Stages already built stay,
-# so make clean first for a run from nothing.
+# scripts. ORFS builds the routed database (base variant), the ECO stage
+# repairs it (eco variant) and the GDS stage adds the seal ring and fill;
+# sign-off reads the eco variant and its plywood.gds. This takes hours and
+# runs outside CI. Stages already built stay, so make clean first for a run
+# from nothing. The scripts run even when sign-off fails, and the target then
+# fails with sign-off's status.
+SIGNOFF_OUT ?= $(BUILD)/signoff/plywood
+
 signoff:
 	$(ORFS) finish
-	signoff run signoff/plywood.toml -j $(NUM_CORES) --out $(BUILD)/signoff/plywood
-	$(MAKE) --no-print-directory -k scripts IR_FOLDER=$(BUILD)/signoff/plywood/ir
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory gds FLOW_RESULT=$(FLOW_ECO_RESULT)
+	signoff run signoff/plywood.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) --no-print-directory -k scripts SCRIPTS_RESULTS=$(FLOW_ECO_RESULT) \
+	  SCAN_CHAINS=$(FLOW_RESULT)/scan_chains.txt RESET_NETLIST=$(FLOW_ECO_RESULT)/6_final.v \
+	  IR_FOLDER=$(SIGNOFF_OUT)/ir \
+	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

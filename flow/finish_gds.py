@@ -321,7 +321,7 @@ def main():
     footprints = run_passes(tiles, layout, die, zone, passes, FRONT_APART, keep_inputs)
     activ, gatpoly = db.Region(), db.Region()
     for size, _pitch, activ_inset, poly_inset in FRONT_TILES:
-        these = footprints.with_bbox_width(unit(size), unit(size) + 1)
+        these = footprints.with_bbox_width(unit(size), unit(size) + 1, False)
         activ += these.sized(-unit(activ_inset), 0, 2)
         gatpoly += these.sized(0, -unit(poly_inset), 2)
     top.shapes(layout.layer(1, FILLER)).insert(activ)

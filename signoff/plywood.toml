@@ -6,14 +6,16 @@ include  = "signoff/plywood.limits.toml"
 design   = "design.json"
 patience = 3                           # 11,000 flops, ten SRAMs and the pad ring
 
-# ORFS results; -D results=FOLDER points a run at another build
+# ORFS results after the routed-database ECO (make eco), with the GDS that
+# make gds finishes with seal ring and fill; -D results=FOLDER points a run at
+# another build
 [vars]
-results = "build/flow/results/ihp-sg13g2/plywood/base"
+results = "build/flow/results/ihp-sg13g2/plywood/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+gds   = "$results/plywood.gds"
 
 # ============================================================================
 # Corners: pad Liberty beside the standard cells
