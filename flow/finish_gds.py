@@ -234,9 +234,14 @@ def densities(layout, top, die, threads):
     inside = {(x, y): (db.Box(die.left + x * unit, die.bottom + y * unit, die.left + (x + 1) * unit, die.bottom + (y + 1) * unit) & die).area()
               for x in range(columns) for y in range(rows)}
     table = {}
+    # The areas come back through a Python receiver called from the tiling
+    # threads. With eight threads KLayout stopped with a segmentation fault in
+    # its database library after the fill, in two of six runs; this pass runs
+    # in one thread, which adds about 90 s.
+    del threads
     for name, pairs in layers.items():
         tiles = db.TilingProcessor()
-        tiles.dbu, tiles.threads, tiles.frame = layout.dbu, threads, die.to_dtype(layout.dbu)
+        tiles.dbu, tiles.threads, tiles.frame = layout.dbu, 1, die.to_dtype(layout.dbu)
         tiles.tile_origin(die.left * layout.dbu, die.bottom * layout.dbu)
         tiles.tile_size(step, step)
         for at, pair in enumerate(pairs):
