@@ -198,9 +198,15 @@ def check_seal(layout, top, ring_cell, die, design_extent, failures):
 
 def check_fill(layout, top, die, outlines, threads, failures):
     """Every fill shape, new or old, against the drawn shapes of its layer."""
+    # KLayout stopped here with a segmentation fault in three of eight runs
+    # with eight tiling threads, which read the layout at once. The layout is
+    # brought up to date after each fill insertion, and this check, which
+    # every output passes through, runs in one thread.
+    layout.update()
+    del threads
     for metal, (number, *_rest) in METALS.items():
         to_metal, to_fill = FILL_MINIMUM[metal]
-        tiles = processor(layout, die, threads)
+        tiles = processor(layout, die, 1)
         tiles.input("fill", layer_region(layout, top, number, FILLER))
         tiles.input("drawn", layer_region(layout, top, number, DRAWING) + layer_region(layout, top, number, PIN))
         near, close = db.Region(), db.EdgePairs()
@@ -235,9 +241,7 @@ def densities(layout, top, die, threads):
               for x in range(columns) for y in range(rows)}
     table = {}
     # The areas come back through a Python receiver called from the tiling
-    # threads. With eight threads KLayout stopped with a segmentation fault in
-    # its database library after the fill, in two of six runs; this pass runs
-    # in one thread, which adds about 90 s.
+    # threads, so this pass runs in one thread, which adds about 90 s.
     del threads
     for name, pairs in layers.items():
         tiles = db.TilingProcessor()
@@ -344,6 +348,7 @@ def main():
         gatpoly += these.sized(0, -unit(poly_inset), 2)
     top.shapes(layout.layer(1, FILLER)).insert(activ)
     top.shapes(layout.layer(5, FILLER)).insert(gatpoly)
+    layout.update()
     log(f"Activ and GatPoly fill: {footprints.count()} tiles")
 
     # Metal fill
@@ -359,6 +364,7 @@ def main():
         }
         placed = run_passes(tiles, layout, die, zone, passes, to_fill, keep_inputs)
         top.shapes(layout.layer(number, FILLER)).insert(placed)
+        layout.update()
         log(f"{metal} fill: {placed.count()} shapes")
 
     # Checks
