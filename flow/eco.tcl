@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl    Post-route hold, SRAM slew and load repair
+# eco.tcl    Post-route setup, hold, SRAM slew and load repair
 # ============================================================================
 
 set base_dir    $::env(ECO_BASE)
@@ -125,6 +125,16 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 968 "Buffers at $sram_inputs SRAM inputs and $sram_outputs SRAM outputs"
 step_done "SRAM buffers"
+
+# Setup at the slow corner
+# Run 9 missed setup by 0.016 ns at sign-off, on one SRAM data input of
+# bank 0 whose path ends in a single-drive buffer on a 148 fF wire, with the
+# same figure here before repair. Setup is repaired to a small margin, by
+# sizing first, before hold repair, so that hold then works on the final
+# drivers.
+set setup_margin 0.05
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+step_done "repair setup"
 
 # Hold at both corners
 set hold_margin 0.03
