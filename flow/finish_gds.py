@@ -34,23 +34,21 @@ FINE   = (1, 1, 1.75, 1.75, 0, 0)
 SHIFT  = (1, 1, 1.75, 1.75, 0.875, 0.875)
 TOP    = (5, 10, 8.75, 14, 0, 0)
 
-# Metal2 starts with denser squares (65% in open areas): the routing leaves
-# Metal2 thin over the SRAM columns, where the 800 um window at (800, 800)
-# had 23.9% with the coarse squares alone, under the 25% of MFil.h.
-DENSE  = (4.5, 4.5, 5.6, 5.6, 0, 0)
-
-# Metal2 is routed upright, and in the logic its short pin stubs leave gaps of
-# about 1.5 um between wires, too narrow for the 1 um squares with their
-# 0.43 um keep-out. Upright bars 0.6 um wide, in two grids offset by half a
-# pitch, go into those gaps last.
-BAR       = (0.6, 2.4, 1.4, 3.5, 0, 0)
-BAR_SHIFT = (0.6, 2.4, 1.4, 3.5, 0.7, 1.75)
+# Metal2 starts with denser squares (80% in open areas), and its small squares
+# go in on two more grids shifted by half a pitch in x and in y, 0.42 um from
+# other fill (MFil.b). The routing leaves Metal2 thin in the spine beside the
+# SRAM columns, where the 800 um window at (800, 800) had 23.9% with the
+# coarse squares alone, under the 25% of MFil.h. Fill is at least 1 um wide
+# (MFil.a1).
+DENSE  = (5, 5, 5.6, 5.6, 0, 0)
+FINE_X = (1, 1, 1.75, 1.75, 0.875, 0)
+FINE_Y = (1, 1, 1.75, 1.75, 0, 0.875)
 
 #             layer  tiles                          to metal  to fill  to TRANS
 METALS = {
     "Metal1":    (8,   [COARSE, MEDIUM, FINE, SHIFT],   0.43,     0.50,    1.0),
-    "Metal2":    (10,  [DENSE, MEDIUM, FINE, SHIFT, BAR, BAR_SHIFT],
-                                                    0.43,     0.50,    1.0),
+    "Metal2":    (10,  [DENSE, MEDIUM, FINE, SHIFT, FINE_X, FINE_Y],
+                                                    0.43,     0.42,    1.0),
     "Metal3":    (30,  [COARSE, MEDIUM, FINE, SHIFT],   0.43,     0.50,    1.0),
     "Metal4":    (50,  [COARSE, MEDIUM, FINE, SHIFT],   0.43,     0.50,    1.0),
     "Metal5":    (67,  [COARSE, MEDIUM, FINE, SHIFT],   0.43,     0.50,    1.0),
