@@ -346,7 +346,7 @@ register slice ``u_word_slice`` (``register_slice``) now stands between the FIFO
 so the FIFO's pop is a register output. The bench passes all its runs with ``cycles_per_hit``
 unchanged at 4.007, coverage stays above 90% of lines and branches, and the mutants check passes
 with the same three survivors as before (section 10.2). The RTL of the frozen design is that of the
-commit that adds the slice; runs from 8 on use it.
+commit that adds the slice (59aa6fd); run 9 is the first run with it.
 
 10.4 Sign-off
 -------------
@@ -355,3 +355,6 @@ Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and
 ``shift`` at the slow, typical and fast corners. The chip is one level, so flat timing across a
 hierarchy does not apply. The project's own scripts measure insertion and skew, utilization,
 hold-buffer area, the scan flush, the four-state reset simulation and current density.
+``make signoff`` builds the routed database, repairs it in the ECO stage, adds seal ring and fill,
+and runs the whole sign-off with ``--record`` and then the scripts. Its first full pass is run 9
+(PLYWOOD-BDD Runs, run 9).

@@ -9,22 +9,28 @@ did not reach.
 
 .. table:: Runs
 
-   ====  ==========  =======  ============  ============  ============  =====  ========  =====  ===========  ===========================
-   Run   Commit      Stage    core WNS ns   core TNS ns   io WNS ns     Hold   Overflow  DRC    Utilization  Record
-   ====  ==========  =======  ============  ============  ============  =====  ========  =====  ===========  ===========================
-   1     0d5f51c+    place    -0.424        -0.772        +2.688        --     --        --     65.3%        ``place_filter_width.rst``
-   2     e14eee1     place    +0.576        0.000         +2.517        --     0         --     55.8%        ``place_filter_width.rst``
-   3     c33601f     place    -0.560        -18.53        +2.595        --     --        --     52.0%        ``place_outline_repair.rst``
-   4     b99cc7f     place    +0.226        0.000         +2.598        --     0         --     52.0%        ``place_outline_repair.rst``
-   5     546697e     route    -0.201        -4.95         --            -0.108 0         0      54.85%       ``route_first_pass.rst``
-   6     a94fa3f     route    +0.184        0.000         --            -0.072 0         0      55.22%       ``route_run6.rst``
-   7     ad1d59c     route    -0.225        -2.891        --            +0.032 0         0      52.04%       ``route_run7.rst``
-   ====  ==========  =======  ============  ============  ============  =====  ========  =====  ===========  ===========================
+   ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
+   Run  Commit    Stage    core WNS ns  core TNS ns  io WNS ns  Hold    Overflow  DRC    Utilization  Record
+   ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
+   1    0d5f51c+  place    -0.424       -0.772       +2.688     --      --        --     65.3%        ``place_filter_width.rst``
+   2    e14eee1   place    +0.576       0.000        +2.517     --      0         --     55.8%        ``place_filter_width.rst``
+   3    c33601f   place    -0.560       -18.53       +2.595     --      --        --     52.0%        ``place_outline_repair.rst``
+   4    b99cc7f   place    +0.226       0.000        +2.598     --      0         --     52.0%        ``place_outline_repair.rst``
+   5    546697e   route    -0.201       -4.95        --         -0.108  0         0      54.85%       ``route_first_pass.rst``
+   6    a94fa3f   route    +0.184       0.000        --         -0.072  0         0      55.22%       ``route_run6.rst``
+   7    ad1d59c   route    -0.225       -2.891       --         +0.032  0         0      52.04%       ``route_run7.rst``
+   9a   ca6ff66+  signoff  -0.016       -0.016       met        +0.033  0         18497  52.31%       ``signoff_run9.rst``
+   9b   ca6ff66+  signoff  +0.061       0.000        met        +0.033  0         0      52.31%       ``signoff_run9.rst``
+   ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in
 fdf9bf3 and f0c5605, at a filter width of 16. Placement timing uses ideal clocks and placement
 parasitics. The overflow of runs 2 and 4 comes from a trial global route of the placed database.
 Runs 5 and 6 give slack and hold from ``signoff run --only timing`` on the routed database with extracted
 parasitics (worst of every mode and corner), the router's violation count and the utilization of
-the routed database. Run 6 started from the placement of run 5. From run 3 on, the flow times ``constraints/flow.sdc`` and stitches the four scan chains; the
+the routed database. Run 6 started from the placement of run 5. Runs 9a and 9b are the whole sign-off run of ``make signoff`` on one routed database (flow at
+ca6ff66; ECO, fill and sign-off at e9d802e and 66b0637); their slack is sign-off's worst over both
+modes and three corners, and DRC is the kit's deck with fill and density (run 9a's markers are fill
+shapes under the 1 um minimum width). Run 8 was a flow run of the frozen RTL without the register
+slice, used only to try the fill script; it decided nothing and has no record. From run 3 on, the flow times ``constraints/flow.sdc`` and stitches the four scan chains; the
 figures are the same against ``constraints/func.sdc``.

@@ -100,3 +100,30 @@ $(SCRIPTS_BUILD)/fault/scan_cut.v: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 check-scan-flush-fault: $(SCRIPTS_BUILD)/fault/scan_cut.v
 	$(call expect_failure,$(PYTHON) scripts/scan_flush.py --netlist $< --chains $(SCAN_CHAINS) --build $(SCRIPTS_BUILD)/fault/scan_flush,$(SCRIPTS_BUILD)/fault/scan_flush.log,SCAN_FLUSH ERROR chain 1)
+
+# ----------------------------------------------------------------------------
+# Stricter antenna deck
+# ----------------------------------------------------------------------------
+# The kit's antenna deck credits a diode to every gate of a net, even where
+# only a higher metal joins the diode, so it passes nets that cross an SRAM's
+# edge, whose abstract has no antenna values. This copy, written at run time
+# from the kit's deck, gives no such credit. It reads the GDS before fill,
+# which adds no gate or diode, and fails on any marker. It is a measurement
+# outside make signoff: about 11 minutes on this chip.
+ANTENNA_GDS   ?= $(SCRIPTS_RESULTS)/6_final.gds
+ANTENNA_BUILD := $(SCRIPTS_BUILD)/antenna_strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+antenna-strict:
+	@mkdir -p $(ANTENNA_BUILD)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_BUILD)/strict.drc
+	@grep -q "put('has_diode', 0)" $(ANTENNA_BUILD)/strict.drc || { echo "antenna-strict: the kit's deck changed, the edit did not apply"; exit 1; }
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=plywood \
+	  -rd report=$(abspath $(ANTENNA_BUILD))/antenna.lyrdb > $(ANTENNA_BUILD)/antenna.log 2>&1
+	$(GDS_PYTHON) -c 'import sys, klayout.rdb as rdb; r = rdb.ReportDatabase(); r.load(sys.argv[1]); \
+	  found = [(c.name(), c.num_items()) for c in r.each_category() if c.num_items()]; \
+	  [print(f"{name:<20} {count}") for name, count in found]; \
+	  verdict = "FAIL" if found else "PASS"; print(f"antenna-strict: {verdict}, {r.num_items()} markers"); \
+	  sys.exit(1 if found else 0)' $(ANTENNA_BUILD)/antenna.lyrdb
