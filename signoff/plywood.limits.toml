@@ -78,3 +78,10 @@ against = "pin"
 [[goal]]
 figure = "bench_cycles_per_hit"
 max = 4.1
+
+# Outline fixed at RTL freeze for 52% core utilization: core 1,765.92 x 1,999.62 um
+# inside a die of 2,491.68 x 2,725.38 um
+[[goal]]
+figure = "die_area_um2"
+min = 6790774
+max = 6790776
