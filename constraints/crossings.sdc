@@ -21,8 +21,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks io_clk]
 # Reset
 # ----------------------------------------------------------------------------
 # rst_n is asynchronous to both clocks. In operation its release is retimed by
-# the reset synchronizer of each domain, and in test mode, where it reaches every
-# flop directly, it is held high through shift. Only the delay from the pad is
-# bounded, and removal is not timed against either clock.
+# the reset synchronizer of each domain, so only the delay from the pad to the
+# synchronizers is bounded and removal is not timed against either clock. In
+# shift it is held high by case analysis (shift.sdc), so these bounds cover no
+# path there.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -19,6 +19,11 @@ source $constraints_dir/clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# rst_n reaches every flop's asynchronous reset through the bypass in test mode.
+# It is held high from before the first shift edge to after the last, so it is
+# a constant here, and recovery and removal through the bypass are not timed.
+set_case_analysis 1 [get_ports rst_n]
+
 # ----------------------------------------------------------------------------
 # Board ports, scan ports and crossings
 # ----------------------------------------------------------------------------

@@ -326,6 +326,9 @@ Where two requests can meet on one address or resource, the outcome is given bel
 With ``test_mode`` high every flip-flop sees ``rst_n`` directly, bypassing the reset synchronizers,
 and every clock gate is open. With ``scan_en`` high the four scan chains shift at up to 25 MHz. Chains
 0 to 2 hold the core-domain flip-flops and shift on ``core_clk``. Chain 3 holds the I/O-domain
-flip-flops and shifts on ``io_clk``. ``scan_out`` is forced low while ``test_mode`` is low. After a
+flip-flops and shifts on ``io_clk``. ``rst_n`` must be high from before the first shift edge to after
+the last, and never changes while ``scan_en`` is high, because it reaches every flip-flop's asynchronous
+reset through the bypass and recovery and removal are not timed in shift. ``scan_out`` is forced low
+while ``test_mode`` is low. After a
 test, ``rst_n`` must be asserted with ``test_mode`` low before normal operation, and operation then
 resumes as after any reset.
