@@ -90,7 +90,7 @@ export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/check_constraints.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_netlist.tcl
 
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO     = 20 20
