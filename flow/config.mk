@@ -133,7 +133,7 @@ export SETUP_SLACK_MARGIN     = 0.20
 # ============================================================================
 # Routing and finish
 # ============================================================================
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_start.tcl
 
 # Plain fill only: decap cells break Metal1 spacing (M1.b) in the kit's deck.
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

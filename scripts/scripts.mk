@@ -26,7 +26,7 @@ SCAN_CHAINS     ?= $(SCRIPTS_RESULTS)/scan_chains.txt
 # Each target fails when its figure misses the target or the script cannot
 # run. RESET_NETLIST empty simulates the RTL of design.json.
 
-scripts: reset-sim clock-report hold-area utilization current-density scan-flush
+scripts: reset-sim clock-report hold-area utilization current-density scan-flush antenna-strict
 
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py --build $(SCRIPTS_BUILD)/reset_sim \
@@ -108,8 +108,8 @@ check-scan-flush-fault: $(SCRIPTS_BUILD)/fault/scan_cut.v
 # only a higher metal joins the diode, so it passes nets that cross an SRAM's
 # edge, whose abstract has no antenna values. This copy, written at run time
 # from the kit's deck, gives no such credit. It reads the GDS before fill,
-# which adds no gate or diode, and fails on any marker. It is a measurement
-# outside make signoff: about 11 minutes on this chip.
+# which adds no gate or diode, and fails on any marker. It takes about 11
+# minutes on this chip.
 ANTENNA_GDS   ?= $(SCRIPTS_RESULTS)/6_final.gds
 ANTENNA_BUILD := $(SCRIPTS_BUILD)/antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
