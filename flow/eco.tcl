@@ -87,6 +87,37 @@ remove_fillers
 source [file join [file dirname [info script]] pre_global_route.tcl]
 global_route -start_incremental
 
+# Clock balance on the routed tree
+# Between global and detailed routing the sinks of run 9's core tree moved by
+# -0.13 to +0.21 ns, mostly behind the lowest-level nets that detour round
+# the SRAM ends, and the late spread at the slow corner grew from 0.2 to
+# 0.47 ns. With the routed parasitics the early branches are lifted again
+# into a window below the latest sink. The new buffers stand at the pins
+# they drive, so their own wires are short, and each pass sees the last
+# one's buffers.
+source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
+set balance_window 0.20
+set balance_cell   sg13g2_buf_2
+set balance_stage  0.11
+set balance_count  0
+foreach clock [all_clocks] {
+  set root [clock_root [get_name $clock]]
+  array unset ::arrival_cache
+  set target [lindex [arrival_range $root] 1]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    array unset ::arrival_cache
+    set span   [arrival_range $root]
+    set padded [insert_balance [balance_points $root $target $balance_window $balance_stage] $balance_cell]
+    incr balance_count $padded
+    utl::info FLW 971 [format "%-8s pass %d, sinks %.3f to %.3f ns, %d balance buffers" \
+      [get_name $clock] $pass {*}$span $padded]
+    if {$padded == 0} {
+      break
+    }
+  }
+}
+step_done "clock balance"
+
 # SRAM pins
 # The SRAM inputs allow 0.595 ns of slew and its outputs 64 fF of load, both
 # at the slow corner, and the long wires of the bank band exceed them. An
@@ -137,7 +168,11 @@ repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 step_done "repair setup"
 
 # Hold at both corners
-set hold_margin 0.03
+# The balance buffers' own wires have no parasitics until they are routed, so
+# the capture clocks behind them come out later once extracted. With 0.03 ns
+# here the filter's line registers ended 0.006 ns short at the fast corner
+# after the clock balance on run 9's database, so repair keeps 0.06 ns.
+set hold_margin 0.06
 repair_timing -hold -hold_margin $hold_margin -verbose
 step_done "repair hold"
 

@@ -34,90 +34,17 @@ foreach entry $::sram_clock_pins {
     [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# ----------------------------------------------------------------------------
-# Tree queries
-# ----------------------------------------------------------------------------
-proc signal_pin {inst input} {
-  foreach iterm [$inst getITerms] {
-    if {$input ? [$iterm isInputSignal 0] : [$iterm isOutputSignal 0]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc clock_loads {net} {
-  return [get_pins -quiet -of_objects $net -filter "direction == input"]
-}
-
-# A sink ends the tree: a register clock pin or a macro clock pin. Buffers,
-# inverters and clock gates pass the clock on, and a cell whose output drives
-# nothing is a dummy load.
-proc clock_sink {pin} {
-  if {[get_property $pin is_register_clock]} {
-    return 1
-  }
-  set cell [get_cells -of_objects $pin]
-  return [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
-}
-
-proc clock_output_net {pin} {
-  set cell   [get_cells -of_objects $pin]
-  set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
-  if {[llength $output] != 1} {
-    return ""
-  }
-  set net [get_nets -quiet -of_objects $output]
-  if {$net eq "" || [llength [clock_loads $net]] == 0} {
-    return ""
-  }
-  return $net
-}
-
-proc arrival_range {net} {
-  global arrival_cache
-  set name [get_full_name $net]
-  if {[info exists arrival_cache($name)]} {
-    return $arrival_cache($name)
-  }
-  set earliest 1e9
-  set latest  -1e9
-  foreach pin [clock_loads $net] {
-    if {[clock_sink $pin]} {
-      set arrival [get_property $pin arrival_max_rise]
-      set range [list $arrival $arrival]
-    } else {
-      set below [clock_output_net $pin]
-      if {$below eq ""} {
-        continue
-      }
-      set range [arrival_range $below]
-    }
-    set earliest [expr {min($earliest, [lindex $range 0])}]
-    set latest   [expr {max($latest,   [lindex $range 1])}]
-  }
-  set arrival_cache($name) [list $earliest $latest]
-  return $arrival_cache($name)
-}
-
-proc clock_root {clock} {
-  set port  [get_full_name [get_property [get_clocks $clock] sources]]
-  set bterm [[ord::get_db_block] findBTerm $port]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad]} {
-      return [get_nets [[[signal_pin [$iterm getInst] 0] getNet] getName]]
-    }
-  }
-  utl::error FLW 947 "No pad cell on the $clock port"
-}
+source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
 
 # ----------------------------------------------------------------------------
-# Trunk drivers at the clock pads
+# Trunk and centre tap
 # ----------------------------------------------------------------------------
-# The builder puts its root buffer among the sinks, so the pad cell alone
-# drives the wire from the pad to it, about 1 mm on the core clock, with a
-# slew of 0.8 ns at the slow corner. A strong buffer just inside the core
-# edge at the pad drives that wire instead.
+# The builder makes one tree for the registers and one for the clock gates,
+# each with its root among the sinks, and the pad cell alone drives the wire
+# to both roots, about 1 mm on the core clock. A strong buffer just inside the
+# core edge at the pad drives that wire as a trunk, and it ends in one tap
+# buffer at the roots, so that every branch leaves from the tap and the trunk
+# is common to every sink.
 set trunk_cell   sg13g2_buf_16
 set trunk_length 300.0
 set core         [$block getCoreArea]
@@ -127,21 +54,32 @@ foreach clock [all_clocks] {
   set root   [clock_root [get_name $clock]]
   set driver [get_pins -of_objects $root -filter "direction == output"]
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found pad_x pad_y
-  set reach 0
-  foreach pin [clock_loads $root] {
+  set reach  0
+  set sum_x  0
+  set sum_y  0
+  set loads  [clock_loads $root]
+  foreach pin $loads {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set reach [expr {max($reach, abs($x - $pad_x) + abs($y - $pad_y))}]
+    incr sum_x $x
+    incr sum_y $y
   }
   if {$reach < $trunk_length * $dbu} {
     continue
   }
+  set tap_x [expr {$sum_x / double([llength $loads]) / $dbu}]
+  set tap_y [expr {$sum_y / double([llength $loads]) / $dbu}]
+
   set x [expr {min(max($pad_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
   set y [expr {min(max($pad_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
   insert_buffer -buffer_cell $trunk_cell -net $root \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clkbuf_trunk
-  utl::info FLW 949 [format "%-8s trunk buffer at the pad, %.0f um to the root" \
-    [get_name $clock] [expr {$reach / double($dbu)}]]
+  set trunk [clock_output_net [lindex [clock_loads $root] 0]]
+  insert_buffer -buffer_cell $trunk_cell -net $trunk -location [list $tap_x $tap_y] \
+    -buffer_name clkbuf_tap
+  utl::info FLW 949 [format "%-8s trunk buffer at the pad, tap at (%.0f, %.0f) um, %.0f um to the farthest root" \
+    [get_name $clock] $tap_x $tap_y [expr {$reach / double($dbu)}]]
 }
 estimate_parasitics -placement
 
@@ -270,12 +208,9 @@ estimate_parasitics -global_routing
 # The builder leaves whole branches early: the registers behind clock gates,
 # whose subtree it does not see, and parts of the register tree away from the
 # detours around the macros. The late arrivals of each clock are brought into
-# a window below its latest sink. From the root down, a branch whose own
-# spread fits the window gets a chain of buffers in front of it that lifts its
-# earliest sink into the window, and a wider branch is searched further down,
-# so that few cells close the spread. The tree's routes change by up to
-# 0.2 ns between global and detailed routing, so the window is 0.2 ns here
-# for the 0.3 ns tree share of the skew budget after routing.
+# a window below its latest sink. The tree's routes change by up to 0.2 ns
+# between global and detailed routing, so the window is 0.2 ns here, and the
+# ECO balances the routed tree again.
 set balance_window 0.20
 set balance_cell   sg13g2_buf_2
 set balance_stage  0.11
@@ -285,53 +220,15 @@ foreach clock [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 2}]] 
   set root [clock_root $clock]
   array unset ::arrival_cache
   set target [lindex [arrival_range $root] 1]
-  set floor  [expr {$target - $balance_window}]
 
   for {set pass 1} {$pass <= 4} {incr pass} {
     array unset ::arrival_cache
     set span   [arrival_range $root]
+    set points [balance_points $root $target $balance_window $balance_stage]
     set padded 0
-    set queue  [list $root]
-    while {[llength $queue] > 0} {
-      set net   [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      foreach pin [clock_loads $net] {
-        if {[clock_sink $pin]} {
-          set arrival [get_property $pin arrival_max_rise]
-          set range [list $arrival $arrival]
-          set below ""
-        } else {
-          set below [clock_output_net $pin]
-          if {$below eq ""} {
-            continue
-          }
-          set range [arrival_range $below]
-        }
-        lassign $range earliest latest
-        if {$earliest >= $floor} {
-          continue
-        }
-
-        # Enough stages to reach the floor, as long as the latest sink stays
-        # below the target
-        set stages [expr {int(ceil(($floor - $earliest) / $balance_stage))}]
-        set stages [expr {min($stages, int(($target - $latest) / $balance_stage))}]
-        if {$latest - $earliest > $balance_window || $stages < 1} {
-          if {$below ne ""} {
-            lappend queue $below
-          }
-          continue
-        }
-        if {$padded == 0} {
-          global_route -start_incremental
-        }
-        set location [lmap value [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] {expr {$value / double($dbu)}}]
-        for {set stage 0} {$stage < $stages} {incr stage} {
-          insert_buffer -buffer_cell $balance_cell -load_pins $pin -location $location \
-            -buffer_name clkbuf_balance
-        }
-        incr padded $stages
-      }
+    if {[llength $points] > 0} {
+      global_route -start_incremental
+      set padded [insert_balance $points $balance_cell]
     }
     incr balance_count $padded
     utl::info FLW 946 [format "%-8s pass %d, sinks %.3f to %.3f ns, %d balance buffers" \
