@@ -17,6 +17,7 @@ include flow/flow.mk
 include scripts/scripts.mk
 include flow/eco.mk
 include flow/gds.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -36,8 +37,8 @@ ci-function:
 # repairs it (eco variant) and the GDS stage adds the seal ring and fill;
 # sign-off reads the eco variant and its plywood.gds. This takes hours and
 # runs outside CI. Stages already built stay, so make clean first for a run
-# from nothing. The scripts run even when sign-off fails, and the target then
-# fails with sign-off's status.
+# from nothing. The scripts and the hand-off views run even when sign-off
+# fails, and the target then fails with sign-off's status.
 SIGNOFF_OUT ?= $(BUILD)/signoff/plywood
 
 signoff:
@@ -50,6 +51,8 @@ signoff:
 	  IR_FOLDER=$(SIGNOFF_OUT)/ir \
 	  CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  VIEWS_CLOCK_REPORT=$(BUILD)/scripts/clock_report/clock_report.txt || status=1; \
 	exit $$status
 
 clean:
