@@ -3,6 +3,7 @@
 # ============================================================================
 
 set base_dir    $::env(ECO_BASE)
+set eco_round   $::env(ECO_ROUND)
 set results_dir $::env(RESULTS_DIR)
 set objects_dir $::env(OBJECTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
@@ -25,7 +26,18 @@ foreach corner $::env(CORNERS) {
     read_liberty -corner $corner $lib_file
   }
 }
-read_db $base_dir/6_final.odb
+
+# The first round starts from the routed database of the flow. The second
+# repairs only setup and hold on the first round's database, with its
+# extraction.
+if {$eco_round == 1} {
+  set start_odb  $base_dir/6_final.odb
+  set start_spef $base_dir/6_final.spef
+} else {
+  set start_odb  $results_dir/6_1_fill.odb
+  set start_spef $objects_dir/6_eco_nominal.spef
+}
+read_db $start_odb
 
 # The project SDC is read rather than the flow's copy of it, which carries
 # the extra hold uncertainty that clock tree synthesis put on the SRAM clock
@@ -56,7 +68,7 @@ proc read_corner_spefs {nominal_file prefix} {
     read_spef -corner $corner $spef_file
   }
 }
-read_corner_spefs $base_dir/6_final.spef 6_eco_base
+read_corner_spefs $start_spef 6_eco_start
 step_done "load and parasitics"
 
 # ----------------------------------------------------------------------------
@@ -70,11 +82,28 @@ proc report_figures {stage} {
   }
 }
 report_figures before
+
+# Routing the first round's changes moves its clock nets again. On run 10's
+# database a rerouted leaf net made a launch clock 0.037 ns earlier, and
+# fast-corner hold ended 0.020 ns short. The second round runs only when
+# setup or hold misses at either corner.
+proc worst_slack {type} {
+  set worst 1.0
+  foreach corner {slow fast} {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $type])}]
+  }
+  return $worst
+}
+if {$eco_round != 1 && [worst_slack max] >= 0 && [worst_slack min] >= 0} {
+  utl::info FLW 972 "Setup and hold met at both corners, the first round's database stands"
+  exit
+}
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay min -corner fast -group_path_count 20 -format end
 
 # Instances as routed, to find what the repairs change
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set routed [dict create]
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
@@ -87,75 +116,76 @@ remove_fillers
 source [file join [file dirname [info script]] pre_global_route.tcl]
 global_route -start_incremental
 
-# Clock balance on the routed tree
-# Between global and detailed routing the sinks of run 9's core tree moved by
-# -0.13 to +0.21 ns, mostly behind the lowest-level nets that detour round
-# the SRAM ends, and the late spread at the slow corner grew from 0.2 to
-# 0.47 ns. With the routed parasitics the early branches are lifted again
-# into a window below the latest sink. The new buffers stand at the pins
-# they drive, so their own wires are short, and each pass sees the last
-# one's buffers.
-source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
-set balance_window 0.20
-set balance_cell   sg13g2_buf_2
-set balance_stage  0.11
-set balance_count  0
-foreach clock [all_clocks] {
-  set root [clock_root [get_name $clock]]
-  array unset ::arrival_cache
-  set target [lindex [arrival_range $root] 1]
-  for {set pass 1} {$pass <= 3} {incr pass} {
+if {$eco_round == 1} {
+  # Clock balance on the routed tree
+  # Between global and detailed routing the sinks of run 9's core tree moved by
+  # -0.13 to +0.21 ns, mostly behind the lowest-level nets that detour round
+  # the SRAM ends, and the late spread at the slow corner grew from 0.2 to
+  # 0.47 ns. With the routed parasitics the early branches are lifted again
+  # into a window below the latest sink. The new buffers stand at the pins
+  # they drive, so their own wires are short, and each pass sees the last
+  # one's buffers.
+  source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
+  set balance_window 0.20
+  set balance_cell   sg13g2_buf_2
+  set balance_stage  0.11
+  set balance_count  0
+  foreach clock [all_clocks] {
+    set root [clock_root [get_name $clock]]
     array unset ::arrival_cache
-    set span   [arrival_range $root]
-    set padded [insert_balance [balance_points $root $target $balance_window $balance_stage] $balance_cell]
-    incr balance_count $padded
-    utl::info FLW 971 [format "%-8s pass %d, sinks %.3f to %.3f ns, %d balance buffers" \
-      [get_name $clock] $pass {*}$span $padded]
-    if {$padded == 0} {
-      break
+    set target [lindex [arrival_range $root] 1]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      array unset ::arrival_cache
+      set span   [arrival_range $root]
+      set padded [insert_balance [balance_points $root $target $balance_window $balance_stage] $balance_cell]
+      incr balance_count $padded
+      utl::info FLW 971 [format "%-8s pass %d, sinks %.3f to %.3f ns, %d balance buffers" \
+        [get_name $clock] $pass {*}$span $padded]
+      if {$padded == 0} {
+        break
+      }
     }
   }
-}
-step_done "clock balance"
+  step_done "clock balance"
 
-# SRAM pins
-# The SRAM inputs allow 0.595 ns of slew and its outputs 64 fF of load, both
-# at the slow corner, and the long wires of the bank band exceed them. An
-# input slower than 0.5 ns gets a buffer at its pin, and an output loaded
-# with more than 56 fF a buffer at its pin that drives the net, so that both
-# keep margin once the new wires are routed and extracted.
-set sram_slew_target 0.50
-set sram_load_target 56e-15
-set sram_buffer_cell sg13g2_buf_4
-set slow_scene [sta::find_scene slow]
-set dbu [$block getDbUnitsPerMicron]
-set sram_inputs  0
-set sram_outputs 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+  # SRAM pins
+  # The SRAM inputs allow 0.595 ns of slew and its outputs 64 fF of load, both
+  # at the slow corner, and the long wires of the bank band exceed them. An
+  # input slower than 0.5 ns gets a buffer at its pin, and an output loaded
+  # with more than 56 fF a buffer at its pin that drives the net, so that both
+  # keep margin once the new wires are routed and extracted.
+  set sram_slew_target 0.50
+  set sram_load_target 56e-15
+  set sram_buffer_cell sg13g2_buf_4
+  set slow_scene [sta::find_scene slow]
+  set sram_inputs  0
+  set sram_outputs 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set location [lmap value [lrange [$iterm getAvgXY] 1 2] {expr {$value / double($dbu)}}]
-    if {[$iterm isInputSignal 0] && [get_property $pin slew_max] > $sram_slew_target} {
-      insert_buffer -buffer_cell $sram_buffer_cell -load_pins $pin -location $location \
-        -buffer_name sram_input -net_name sram_input_net
-      incr sram_inputs
-    } elseif {[$iterm isOutputSignal 0]
-              && [[get_nets -of_objects $pin] capacitance $slow_scene max] > $sram_load_target} {
-      insert_buffer -buffer_cell $sram_buffer_cell -net [get_nets -of_objects $pin] -location $location \
-        -buffer_name sram_output -net_name sram_output_net
-      incr sram_outputs
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set location [lmap value [lrange [$iterm getAvgXY] 1 2] {expr {$value / double($dbu)}}]
+      if {[$iterm isInputSignal 0] && [get_property $pin slew_max] > $sram_slew_target} {
+        insert_buffer -buffer_cell $sram_buffer_cell -load_pins $pin -location $location \
+          -buffer_name sram_input -net_name sram_input_net
+        incr sram_inputs
+      } elseif {[$iterm isOutputSignal 0]
+                && [[get_nets -of_objects $pin] capacitance $slow_scene max] > $sram_load_target} {
+        insert_buffer -buffer_cell $sram_buffer_cell -net [get_nets -of_objects $pin] -location $location \
+          -buffer_name sram_output -net_name sram_output_net
+        incr sram_outputs
+      }
     }
   }
+  utl::info FLW 968 "Buffers at $sram_inputs SRAM inputs and $sram_outputs SRAM outputs"
+  step_done "SRAM buffers"
 }
-utl::info FLW 968 "Buffers at $sram_inputs SRAM inputs and $sram_outputs SRAM outputs"
-step_done "SRAM buffers"
 
 # Setup at the slow corner
 # Run 9 missed setup by 0.016 ns at sign-off, on one SRAM data input of
@@ -171,8 +201,9 @@ step_done "repair setup"
 # The balance buffers' own wires have no parasitics until they are routed, so
 # the capture clocks behind them come out later once extracted. With 0.03 ns
 # here the filter's line registers ended 0.006 ns short at the fast corner
-# after the clock balance on run 9's database, so repair keeps 0.06 ns.
-set hold_margin 0.06
+# after the clock balance on run 9's database, so the first round keeps
+# 0.06 ns. The second round changes no clock net and keeps 0.03 ns.
+set hold_margin [expr {$eco_round == 1 ? 0.06 : 0.03}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 step_done "repair hold"
 
