@@ -259,17 +259,30 @@ placement.
 8 Clock trees
 =============
 
-The core tree starts at the mid-south pad, runs up the spine and branches into the four channels, to
-the filter and centroid and to the FIFOs' core-side ports. The ten SRAM clock pins are balanced with
-the flip-flops, with no intended offset. The skew budget of 0.6 ns is shared as 0.3 ns of tree
-imbalance, 0.15 ns of OCV on the branches below the trunk and 0.15 ns between gated and free branches.
-The SRAM input hold (1.03 ns slow, 0.40 ns fast) is met with delay cells on the pins that flip-flops
-drive directly. Skew is measured with 5% early and late derates, as the latest late arrival of one
-sink less the earliest early arrival of another, less the early-to-late difference on the clock path
-the two share.
+The core tree starts at the mid-south pad. A trunk buffer just inside the core edge drives a 1.2 mm
+trunk up the spine to one tap buffer near the centre of the sinks, and both trees that the builder
+makes (one for the registers and one for the 33 clock gates) start at that tap, so the trunk is
+common to every sink. Below the tap the register tree reaches the four channels, the filter and
+centroid and the FIFOs' core-side ports, and each gated branch has a tree of its own below its gate.
+The ten SRAM clock pins are taken off the tree before it is built and hung on copies of the nearest
+leaf buffers, so that they are balanced with the flip-flops, with no intended offset. The I/O tree has
+the same trunk and tap from the mid-north pad to the FIFOs' I/O-side ports and the two port-register
+clusters.
 
-The I/O tree runs from the mid-north pad to the FIFOs' I/O-side ports and the two port-register
-clusters. Insertion is at most 3.5 ns from each pad and skew at most 0.8 ns in the I/O domain.
+Skew is measured at the slow corner and at the fast corner with 5% early and late derates, as the
+latest late arrival of one sink less the earliest early arrival of another in the same domain, SRAM
+clock pins included, less the early-to-late difference on the clock path the two share (common path
+pessimism removal). Insertion is the latest late arrival from the clock pad, the pad cell included.
+Insertion is at most 3.5 ns from each pad, and skew at most 0.6 ns in the core domain and 0.8 ns in
+the I/O domain. The core budget is shared as 0.3 ns of tree imbalance, 0.15 ns of OCV on the branches
+below the tap and 0.15 ns between gated and free branches.
+
+The tree is balanced twice. After the tree is built, branches whose sinks arrive early are lifted by
+chains of buffers into a 0.2 ns window below the latest sink, on global-route parasitics. Routing then
+moves sinks by up to 0.2 ns either way, mostly behind the lowest-level nets that detour round the SRAM
+ends, so the post-route ECO balances the routed tree again into the same window on extracted
+parasitics, before setup and hold repair. The SRAM input hold (1.03 ns slow, 0.40 ns fast) is met with
+delay cells on the pins that flip-flops drive directly.
 
 9 Power grid and timing budgets
 ===============================

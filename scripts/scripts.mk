@@ -102,6 +102,20 @@ check-scan-flush-fault: $(SCRIPTS_BUILD)/fault/scan_cut.v
 	$(call expect_failure,$(PYTHON) scripts/scan_flush.py --netlist $< --chains $(SCAN_CHAINS) --build $(SCRIPTS_BUILD)/fault/scan_flush,$(SCRIPTS_BUILD)/fault/scan_flush.log,SCAN_FLUSH ERROR chain 1)
 
 # ----------------------------------------------------------------------------
+# Repair buffers and tie cells by cause
+# ----------------------------------------------------------------------------
+# A report, not a check: each repair buffer of the final database is traced
+# to the net that synthesis wrote and to the flow step that added it.
+CENSUS_STAGES ?= $(FLOW_WORK)/results/ihp-sg13g2/plywood/base
+
+.PHONY: repair-census
+repair-census:
+	@mkdir -p $(SCRIPTS_BUILD)/repair_census
+	$(PYTHON) scripts/repair_census.py --odb $(FINAL_ODB) --stages $(CENSUS_STAGES) \
+	  --lists $(SCRIPTS_BUILD)/repair_census > $(SCRIPTS_BUILD)/repair_census/repair_census.txt
+	cat $(SCRIPTS_BUILD)/repair_census/repair_census.txt
+
+# ----------------------------------------------------------------------------
 # Stricter antenna deck
 # ----------------------------------------------------------------------------
 # The kit's antenna deck credits a diode to every gate of a net, even where
