@@ -3,10 +3,10 @@ PLYWOOD-BDD Integration Notes
 ==============================
 
 PLYWOOD-BDD is a Bragg disk detector in IHP SG13G2 with a ring of 72 pads. The die is rectangular
-with its long sides west and east, 2.49 x 2.61 mm until the outline is fixed at RTL freeze. Hits
-enter on the west side, records leave on the east side, and the clocks, reset and test pins sit on the
-north and south sides. These notes give what the board, the package and chip-level timing need. The
-behaviour at the ports is given in the PLYWOOD-BDD Interface Specification.
+with its long sides west and east, 2,491.68 x 2,725.38 um, with a core of 1,765.92 x 1,999.62 um.
+Hits enter on the west side, records leave on the east side, and the clocks, reset and test pins sit
+on the north and south sides. These notes give what the board, the package and chip-level timing
+need. The behaviour at the ports is given in the PLYWOOD-BDD Interface Specification.
 
 1 Pads
 ======
@@ -15,7 +15,7 @@ Every signal port has one pad. Inputs, clocks included, use ``sg13g2_IOPadIn`` a
 ``sg13g2_IOPadOut16mA``. Each pad cell sits behind a 70 x 70 um bond pad, and the corners and gaps
 are filled with the kit's corner and filler cells. The signal pads are listed below by side, each
 side in the order of its pad row (west and east from south to north, north and south from west to
-east).
+east). Section 7.2 lists every pad with its position, cell, direction, clock and budget.
 
 .. table:: Signal pads
 
@@ -139,26 +139,31 @@ The output pads drive 10 pF, which lies above the capacitance limit of their Lib
 ``rst_n`` is asynchronous and active low. It may be asserted at any time, with or without running
 clocks, and resets both domains at once. Each domain leaves reset on the second rising edge of its own
 clock after ``rst_n`` rises. The core domain then clears the accumulator in 256 ``core_clk`` cycles
-before ``hit_ready`` can rise. The delay from the ``rst_n`` pad to the reset synchronizers (to every
-flip-flop in test mode) is bounded to 7.0 ns and has no hold requirement.
+before ``hit_ready`` can rise. The delay from the ``rst_n`` pad to the reset synchronizers is bounded
+to 7.0 ns in ``func`` and has no hold requirement. A reset simulation of the routed netlist with
+unknown initial states (``make reset-sim``) checks that no control output is unknown after reset.
 
 ``test_mode`` and ``scan_en`` must be held low in operation, and ``scan_out`` is then low.
 ``test_mode`` is static and must not change while either clock runs. For scan shift, ``test_mode``
-and ``scan_en`` are high, ``rst_n`` is held high, and both clocks run at up to 25 MHz. With
-``test_mode`` high every flip-flop sees ``rst_n`` directly and every clock gate is open. The release
-of ``rst_n`` is not timed against either clock, so in test mode it must be released while both clocks
-are stopped. The chains are listed below.
+and ``scan_en`` are high and both clocks run at up to 25 MHz. With ``test_mode`` high every
+flip-flop sees ``rst_n`` directly and every clock gate is open. ``rst_n`` must be high from before
+the first shift edge to after the last and never changes while ``scan_en`` is high. Its release is
+not timed against either clock, so in test mode it must be released while both clocks are stopped.
+The chains are listed below with their lengths in the routed netlist.
 
 .. table:: Scan chains
 
-   =====  ===============  ================  ============  =======================
-   Chain  Input            Output            Clock         Flip-flops
-   =====  ===============  ================  ============  =======================
-   0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  core domain
-   1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  core domain
-   2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  core domain
-   3      ``scan_in[3]``   ``scan_out[3]``   ``io_clk``    I/O domain
-   =====  ===============  ================  ============  =======================
+   =====  ===============  ================  ============  =======================  ==========
+   Chain  Input            Output            Clock         Flip-flops               Length
+   =====  ===============  ================  ============  =======================  ==========
+   0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  core domain              2,641
+   1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  core domain              2,640
+   2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  core domain              2,640
+   3      ``scan_in[3]``   ``scan_out[3]``   ``io_clk``    I/O domain               227
+   =====  ===============  ================  ============  =======================  ==========
+
+A scan flush simulation of the routed netlist shifts a pattern through every chain (``make
+scan-flush``).
 
 6 Timing constraints
 ====================
@@ -189,14 +194,16 @@ The two modes differ in their periods and case analysis, as below.
    Mode       Periods              Case analysis
    =========  ===================  ====================================================
    ``func``   7.299 ns, 20 ns      ``test_mode`` = 0, ``scan_en`` = 0, ``scan_in`` = 0
-   ``shift``  40 ns, 40 ns         ``test_mode`` = 1, ``scan_en`` = 1
+   ``shift``  40 ns, 40 ns         ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1
    =========  ===================  ====================================================
 
 ``scan_in`` is held low in ``func`` because a scan flip-flop's scan input has no enable condition in
 the library, so the chain inputs would otherwise start paths that cannot occur while ``scan_en`` is
 low. Every path between ``core_clk`` and ``io_clk`` ends in a two-flop synchronizer (the Gray
-pointers of both FIFOs, the core's ready flag and the two error flags). These paths and the paths from
-``rst_n`` are bounded by ``set_max_delay -ignore_clock_latency`` of 7.0 ns, below one core period, with
-``set_false_path -hold`` on the same paths. Apart from the case analysis above, the constraints carry
-no other exception and no clock groups. When the chip is timed inside a larger design, the two clocks must be kept unrelated in the
-same way, and the board budgets of section 4 replace the port delays.
+pointers of both FIFOs, the core's ready flag and the two error flags). These paths and, in ``func``,
+the paths from ``rst_n`` to the reset synchronizers are bounded by ``set_max_delay
+-ignore_clock_latency`` of 7.0 ns, below one core period, with ``set_false_path -hold`` on the same
+paths. Apart from the case analysis above, the constraints carry
+no other exception and no clock groups. When the chip is timed inside a larger design, the two
+clocks must be kept unrelated in the same way, and the board budgets of section 4 replace the port
+delays.

@@ -6,9 +6,9 @@ PLYWOOD-BDD finds Bragg disks in the hit stream of an event-driven 4D-STEM camer
 programmable 7 x 7 signed template into a rolling window of the 256 x 256 frame, every completed row
 is scanned for local maxima above a threshold, and each maximum leaves the chip as a sub-pixel
 centroid record. The chip is built flat as one level, ``plywood``, in IHP SG13G2 with a 72-pad ring,
-ten two-port SRAMs and about 31,000 standard cells as placed. Its behaviour at the ports and
-registers is given in the PLYWOOD-BDD Interface Specification. This plan is the specification of the
-implementation: its structure, clocking, floorplan, budgets and sign-off.
+ten two-port SRAMs and about 42,350 standard cells as placed (section 7.3). Its behaviour at the
+ports and registers is given in the PLYWOOD-BDD Interface Specification. This plan is the
+specification of the implementation: its structure, clocking, floorplan, budgets and sign-off.
 
 1 Data flow
 ===========
@@ -255,6 +255,40 @@ in the north-west and the peak FIFO in the north-east, pins facing south, with t
 the port registers in clusters beside them. The sequencer, configuration and reset logic lie in the
 south. Macros have a 20 um keep-out, and the gaps between the backs of macros are blocked for
 placement.
+
+7.3 Cells as placed
+-------------------
+
+The first estimate of about 31,000 cells counted the synthesized logic and the flip-flops. The
+library's fanout limit of 8, which sign-off holds on every net, the clock trees, hold repair and the
+SRAMs' constant and antenna cells come on top, and the plan is corrected to about 42,350 cells as
+placed. The table below gives the cells of run 10's final database by kind, from ``make
+utilization`` and ``make repair-census``, against the first estimate and the corrected plan.
+
+.. table:: Cells as placed
+
+   ==================================================  ==========  ==========  ==========
+   Kind                                                First       Corrected   Run 10
+                                                       estimate    plan
+   ==================================================  ==========  ==========  ==========
+   flip-flops (all scan, with reset), clock gates      31,000      29,400      29,393
+   and logic from synthesis
+   buffer trees for the fanout limit (scan enable,     --          4,700       4,717
+   reset, drain selects and other wide nets)
+   other repair buffers (slew, long wires, SRAM pins)  --          2,100       2,078
+   clock trees with balance buffers                    --          3,200       3,205
+   hold buffers                                        --          1,850       1,837
+   tie cells, up to eight SRAM pins each               --          450         444
+   antenna diodes (SRAM inputs and router repair)      --          650         642
+   all                                                 31,000      42,350      42,316
+   ==================================================  ==========  ==========  ==========
+
+The floor of the buffer trees is ceil((loads - 8) / 7) buffers for each net: 1,168 for the scan
+enable (8,148 loads), 1,162 for the core reset, 795 for the drain buffer's read selects and 1,592 for
+the other wide nets. The constant SRAM inputs (BIST pins, byte masks, unused data inputs and delay
+pins, 2,554 in all) share one tie cell between up to eight pins within 30 um on one macro edge.
+The outline of section 7.1 was already derived from the routed cell area, so the correction leaves
+it unchanged.
 
 8 Clock trees
 =============

@@ -10,7 +10,7 @@ import sys
 
 UTILIZATION_PCT = 52.0
 TOLERANCE_POINTS = 1.5
-PLANNED_CELLS = 31000
+PLANNED_CELLS = 42350
 
 parser = argparse.ArgumentParser(description="Utilization of the core and the cells as placed")
 parser.add_argument("--odb", required=True, help="placed database, any stage from 3_place.odb on")
