@@ -91,6 +91,20 @@ def read_settings(config, overrides):
 # ----------------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------------
+# A hook may source scripts beside it; the command counts wherever it runs
+def hook_runs(hook, command, depth=0):
+    if not hook or not os.path.isfile(hook) or depth > 3:
+        return False
+    text = open(hook).read()
+    if re.search(rf"^\s*{command}\b", text, re.M):
+        return True
+    folder = os.path.dirname(hook)
+    for name in re.findall(r"^\s*source\s+\S*?([\w.]+\.tcl)\]?\s*$", text, re.M):
+        if hook_runs(os.path.join(folder, name), command, depth + 1):
+            return True
+    return False
+
+
 def check_settings(values):
     die = [float(v) for v in values["DIE_AREA"].split()]
     core = [float(v) for v in values["CORE_AREA"].split()]
@@ -108,8 +122,8 @@ def check_settings(values):
            f"signals on {layers[0]} to {layers[1]}")
 
     hook = values["POST_FLOORPLAN_TCL"]
-    replaces = os.path.isfile(hook) and re.search(r"^\s*scan_replace\b", open(hook).read(), re.M)
-    report(bool(replaces), "settings.scan", f"scan_replace in POST_FLOORPLAN_TCL {hook or '(unset)'}")
+    report(hook_runs(hook, "scan_replace"), "settings.scan",
+           f"scan_replace in POST_FLOORPLAN_TCL {hook or '(unset)'} or a script it sources")
 
 
 def check_pad_list(path):
