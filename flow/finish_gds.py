@@ -39,15 +39,19 @@ TOP    = (5, 10, 8.75, 14, 0, 0)
 # other fill (MFil.b). The routing leaves Metal2 thin in the spine beside the
 # SRAM columns, where the 800 um window at (800, 800) had 23.9% with the
 # coarse squares alone, under the 25% of MFil.h. Fill is at least 1 um wide
-# (MFil.a1).
+# (MFil.a1). Run 10 put more cells in that window (SRAM diodes and ECO
+# buffers), and it read 24.88% with four grids of small squares, so two more
+# grids at quarter-pitch shifts fill the gaps that those leave.
 DENSE  = (5, 5, 5.6, 5.6, 0, 0)
 FINE_X = (1, 1, 1.75, 1.75, 0.875, 0)
 FINE_Y = (1, 1, 1.75, 1.75, 0, 0.875)
+FINE_A = (1, 1, 1.75, 1.75, 0.4375, 1.3125)
+FINE_B = (1, 1, 1.75, 1.75, 1.3125, 0.4375)
 
 #             layer  tiles                          to metal  to fill  to TRANS
 METALS = {
     "Metal1":    (8,   [COARSE, MEDIUM, FINE, SHIFT],   0.43,     0.50,    1.0),
-    "Metal2":    (10,  [DENSE, MEDIUM, FINE, SHIFT, FINE_X, FINE_Y],
+    "Metal2":    (10,  [DENSE, MEDIUM, FINE, SHIFT, FINE_X, FINE_Y, FINE_A, FINE_B],
                                                     0.43,     0.42,    1.0),
     "Metal3":    (30,  [COARSE, MEDIUM, FINE, SHIFT],   0.43,     0.50,    1.0),
     "Metal4":    (50,  [COARSE, MEDIUM, FINE, SHIFT],   0.43,     0.50,    1.0),
