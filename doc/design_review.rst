@@ -4,9 +4,10 @@ PLYWOOD-BDD Design Review
 
 The plan was reviewed against the requirements alone, by working concrete cases through it: ordinary
 operation, limits and mode changes, and budgets. A second review of the plan added R12 to R14, and
-R15 was found during implementation. C1 came from a review of the constraints after run 9. Each finding is listed below with its failing case, its
-severity, the fix or the reason for none, and the test or run that covers it. Testbench runs are
-named by their plusargs, and the bank models are described in PLYWOOD-BDD Bank Models.
+R15 was found during implementation. C1 came from a review of the constraints after run 9. Each
+finding is listed below with its failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Testbench runs are named by their plusargs, and the bank models are
+described in PLYWOOD-BDD Bank Models.
 
 .. table:: Review findings
 
@@ -69,8 +70,8 @@ named by their plusargs, and the bank models are described in PLYWOOD-BDD Bank M
           constant, which synthesis folds into a tie cell.              ``test_mode`` between each chain end and its        database in CI (``output_delay/func`` on
           A stitched chain end then drives ``scan_out`` in              ``scan_out`` pad.                                   ``scan_out``)
           ``func``.
-   C1     In ``shift`` ``rst_n`` reaches every flop's      minor     ``rst_n`` is held high by case analysis in          sign-off timing on run 9b's database:
+   C1     In ``shift`` ``rst_n`` reaches every flop's         minor     ``rst_n`` is held high by case analysis in          sign-off timing on run 9b's database:
           asynchronous reset through the bypass, covered                ``shift``, and the interface states that it never   excepted endpoints 16,474 before, 168
-          only by a 7 ns bound from the pad, with removal               changes while ``scan_en`` is high.                  after (``exceptions`` figure)
-          untimed.
+          only by a 7 ns bound from the pad, with removal               changes while ``scan_en`` is high.                  after (``exceptions`` figure), 168 on
+          untimed.                                                                                                          run 10
    =====  ==================================================  ========  ==================================================  ==========================================

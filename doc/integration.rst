@@ -64,7 +64,19 @@ pairs are distributed over the sides as follows.
    =====  ==========================================  ==========================================
 
 The core grid is fed only from the five core pairs on the north and south sides. The static drop
-budget is 3% of each rail (36 mV on ``VDD``) at an estimated 150 mW.
+budget is 3% of each rail (36 mV on ``VDD``) at an estimated 150 mW. Sign-off measures the chip on
+the testbench's sustained workload at the typical corner, as below (run 10).
+
+.. table:: Power and static drop on the workload
+
+   ============================  =========================================================
+   Figure                        Run 10
+   ============================  =========================================================
+   power                         90.5 mW: clock 21.0, SRAMs 27.2, pads 5.8, leakage 0.014
+   static drop, ``VDD``          5.9 mV (0.49%)
+   static drop, ``VSS``          6.3 mV (0.52%)
+   current density               no segment over the technology's DC limit, Metal1 at 28.6%
+   ============================  =========================================================
 
 3 Clocks
 ========
@@ -87,6 +99,27 @@ each clock pad is held to at most 3.5 ns. The clock figures used by timing sign-
 
 Both clocks are taken as 50% duty cycle. Sign-off adds an on-chip variation of 5% early and late on
 every cell and net.
+
+Each tree runs from its pad through a trunk buffer at the core edge to one tap near the centre of
+its sinks. The measured insertion and skew are given below (run 10, project clock report on
+sign-off's extraction). Insertion is the latest late arrival at a sink from the clock pad, the pad
+cell included. Skew is the latest late arrival less the earliest early arrival in the domain, SRAM
+clock pins included, with 5% derates and the common path credited. The arrival at every SRAM clock
+pin and each flop group is in the ``clock_report.txt`` view (section 7).
+
+.. table:: Clock trees
+
+   ============  ===========  ===========  ===========  ===========  ==============
+   Clock         Insertion    Insertion    Skew         Skew         Limits
+                 slow (ns)    fast (ns)    slow (ns)    fast (ns)
+   ============  ===========  ===========  ===========  ===========  ==============
+   ``core_clk``  3.019        1.324        0.543        0.258        3.5 ns, 0.6 ns
+   ``io_clk``    1.412        0.596        0.226        0.090        3.5 ns, 0.8 ns
+   ============  ===========  ===========  ===========  ===========  ==============
+
+The outputs on ``io_clk`` change between 2.03 ns (fast corner) and 7.21 ns (slow corner) after the
+rising clock edge at the pad, into 10 pF (section 7.3). The aggregation FPGA sees the four chips of a
+camera within this band on one board clock.
 
 4 Board timing
 ==============
@@ -207,3 +240,204 @@ paths. Apart from the case analysis above, the constraints carry
 no other exception and no clock groups. When the chip is timed inside a larger design, the two
 clocks must be kept unrelated in the same way, and the board budgets of section 4 replace the port
 delays.
+
+7 Hand-off views
+================
+
+The hand-off views are built by ``make views`` from the signed-off database of the ECO stage
+(``6_final.odb`` and its ``plywood.gds`` with seal ring and fill) into ``build/views``. Every view
+comes from that one database, so the folder is emptied and built anew on each call. The parasitics
+are copies of sign-off's own extraction, and the clock report is the one that
+``scripts/clock_report.py`` wrote for the same database. The figures below are from the run 10
+database.
+
+7.1 Views
+---------
+
+The views and the tool that writes each one are listed below. Each view is then read once by a tool
+other than its writer, given in the last column.
+
+.. table:: Hand-off views
+
+   ===============================  ==========================================  ===============================  ===================================
+   File                             Contents                                    Written by                       Read back by
+   ===============================  ==========================================  ===============================  ===================================
+   ``plywood.gds``                  layout with seal ring and fill              copy of the GDS stage's output   KLayout: top cell and extent
+   ``plywood.v``                    flat netlist without supply pins            OpenROAD ``write_verilog``       yosys ``hierarchy -check`` against
+                                                                                                                 the Liberty cells, sta ``link``
+   ``plywood_pg.v``                 flat netlist with supply pins               OpenROAD ``write_verilog``       yosys ``hierarchy -check`` against
+                                                                                ``-include_pwr_gnd``             the LEF cells
+   ``plywood_func.sdc``             functional mode constraints                 OpenROAD ``write_sdc``           sta, with netlist and SPEF
+   ``plywood_shift.sdc``            scan shift mode constraints                 OpenROAD ``write_sdc``           sta, with netlist and SPEF
+   ``plywood_<corner>.spef``        parasitics at slow, typical and fast        copy of sign-off's extraction    sta ``read_spef`` after link
+   ``plywood.lef``                  abstract of the chip                        OpenROAD ``write_abstract_lef``  OpenROAD ``read_lef``
+   ``plywood_<corner>.lib``         timing model at slow, typical and fast      OpenROAD ``write_timing_model``  OpenROAD ``read_liberty``, pins
+                                                                                                                 against the abstract
+   ``pads.csv``, ``pads.rst``       pad list (section 7.2)                      ``flow/views/pad_list.py``
+   ``clock_to_out.txt``, ``.rst``   clock-to-out band (section 7.3)             ``flow/views/clock_to_out.py``
+   ``clock_report.txt``             clock arrival at every SRAM clock pin and   copy of ``make clock-report``
+                                    flop group, insertion and skew
+   ===============================  ==========================================  ===============================  ===================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, named as in sign-off.
+The inputs are taken from the build folder by default and can be pointed elsewhere, as in the call
+below, which builds the views in about two minutes.
+
+.. code-block:: sh
+
+   make views VIEWS_RESULT=<build>/flow/results/ihp-sg13g2/plywood/eco \
+              VIEWS_SPEF_DIR=<build>/signoff/plywood/parasitics \
+              VIEWS_CLOCK_REPORT=<build>/scripts/clock_report/clock_report.txt \
+              VIEWS_OUT=<views folder> VIEWS_LABEL="run 10"
+
+The target fails when an input or a view is missing or empty, or when a writer or a reader ends with
+an error or prints a warning. ``make check-views-fault`` cuts a copy of the typical SPEF after its name
+map and runs the target on it, which must fail at the first reader of that file.
+
+Both netlists leave out the cells of the physical-only LEF classes (core and pad fillers, decaps,
+corners and bond pads), which have no function and no timing view. The antenna diodes are kept,
+because the SPEF holds their pins. The SDC files are the mode constraints as the timer reads them on
+the routed database, with propagated clocks. Note that the slow and fast SPEF files carry sign-off's
+capacitance scaling in their unit line (``*C_UNIT 1.12 PF`` slow, ``0.88 PF`` fast), so they must
+be read with a tool that honours it.
+
+The timing models are written in one OpenROAD session per corner, with that corner's libraries and
+SPEF and the ``func`` constraints. The board driver that the constraints put on every input is
+removed from the two clock ports for the models, because it would otherwise enter the model's clock
+insertion and every arc behind it, on top of the integrator's own clock driver. On run 9b's database
+it added 0.24 to 0.36 ns to the model's clock tree paths at the slow corner.
+
+Reading the netlist, SPEF and SDC views in sta reproduces sign-off's timing of run 10, as listed
+below.
+
+.. table:: Worst slack read back from the views (ns)
+
+   ===================  ==========  ==========  ==========  ==========
+   Corner               ``func``    ``func``    ``shift``   ``shift``
+                        setup       hold        setup       hold
+   ===================  ==========  ==========  ==========  ==========
+   ``slow_1p08V_125C``  0.059       0.082       3.068       0.082
+   ``typ_1p20V_25C``    2.784       0.058       5.769       0.058
+   ``fast_1p32V_m40C``  4.413       0.024       6.182       0.024
+   ===================  ==========  ==========  ==========  ==========
+
+7.2 Pad list
+------------
+
+The pad list is generated from the final database. The position is the centre of the bond pad in
+um from the lower-left corner of the die. Pad 1 is the north end of the west row, and the numbers run
+counter-clockwise. The order along a side is that of section 1 (west and east from south to north,
+north and south from west to east). The budgets are read from the written mode constraints and count
+from the rising edge of the clock at its own pad. An input must arrive by the arrival time and hold
+for the hold time, and an output is valid by the valid time and does not change before the hold
+time. ``rst_n`` carries only the bound on its paths inside the chip, and a static pin is held by case
+analysis.
+
+.. generated by make views (flow/views/pad_list.py) from commit edab690-dirty, database build/flow/results/ihp-sg13g2/plywood/eco/6_final.odb
+
+.. table:: Pads
+
+   ===  =====  =====  =======  =======  ============  =================  =========  ===============  ======================  ======================
+   Pad  Side   Order  X (um)   Y (um)   Cell          Signal             Direction  Clock or rail    func budget (ns)        shift budget (ns)
+   ===  =====  =====  =======  =======  ============  =================  =========  ===============  ======================  ======================
+   1    west   22     105.00   2348.00  IOPadIn       ``hit_valid``      input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   2    west   21     105.00   2254.00  IOPadOut16mA  ``hit_ready``      output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   3    west   20     105.00   2160.00  IOPadIn       ``hit_type[0]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   4    west   19     105.00   2066.00  IOPadIn       ``hit_type[1]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   5    west   18     105.00   1972.00  IOPadIn       ``hit_data[0]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   6    west   17     105.00   1878.00  IOPadIn       ``hit_data[1]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   7    west   16     105.00   1784.00  IOPadIn       ``hit_data[2]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   8    west   15     105.00   1690.00  IOPadIn       ``hit_data[3]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   9    west   14     105.00   1596.00  IOPadIn       ``hit_data[4]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   10   west   13     105.00   1502.00  IOPadIn       ``hit_data[5]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   11   west   12     105.00   1408.00  IOPadIn       ``hit_data[6]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   12   west   11     105.00   1314.00  IOPadIn       ``hit_data[7]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   13   west   10     105.00   1220.00  IOPadIOVdd    ``IOVDD``          power      pad ring, 3.3 V
+   14   west   9      105.00   1126.00  IOPadIOVss    ``IOVSS``          ground     pad ring ground
+   15   west   8      105.00   1032.00  IOPadIn       ``hit_data[8]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   16   west   7      105.00   938.00   IOPadIn       ``hit_data[9]``    input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   17   west   6      105.00   844.00   IOPadIn       ``hit_data[10]``   input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   18   west   5      105.00   750.00   IOPadIn       ``hit_data[11]``   input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   19   west   4      105.00   656.00   IOPadIn       ``hit_data[12]``   input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   20   west   3      105.00   562.00   IOPadIn       ``hit_data[13]``   input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   21   west   2      105.00   468.00   IOPadIn       ``hit_data[14]``   input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   22   west   1      105.00   374.00   IOPadIn       ``hit_data[15]``   input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   23   south  1      408.00   105.00   IOPadVdd      ``VDD``            power      core, 1.2 V
+   24   south  2      536.00   105.00   IOPadVss      ``VSS``            ground     core ground
+   25   south  3      664.00   105.00   IOPadIn       ``scan_in[2]``     input      core_clk         held at 0               arrival 12.0, hold 2.0
+   26   south  4      792.00   105.00   IOPadIn       ``scan_in[3]``     input      io_clk           held at 0               arrival 12.0, hold 2.0
+   27   south  5      920.00   105.00   IOPadVdd      ``VDD``            power      core, 1.2 V
+   28   south  6      1048.00  105.00   IOPadIOVss    ``IOVSS``          ground     pad ring ground
+   29   south  7      1176.00  105.00   IOPadIn       ``core_clk``       input      core_clk         period 7.299            period 40
+   30   south  8      1304.00  105.00   IOPadIOVdd    ``IOVDD``          power      pad ring, 3.3 V
+   31   south  9      1432.00  105.00   IOPadVss      ``VSS``            ground     core ground
+   32   south  10     1560.00  105.00   IOPadIn       ``test_mode``      input      static           held at 0               held at 1
+   33   south  11     1688.00  105.00   IOPadOut16mA  ``scan_out[2]``    output     core_clk         none                    valid 12.0, hold 0.0
+   34   south  12     1816.00  105.00   IOPadOut16mA  ``scan_out[3]``    output     io_clk           none                    valid 12.0, hold 0.0
+   35   south  13     1944.00  105.00   IOPadVdd      ``VDD``            power      core, 1.2 V
+   36   south  14     2072.00  105.00   IOPadVss      ``VSS``            ground     core ground
+   37   east   1      2386.00  374.00   IOPadOut16mA  ``peak_data[15]``  output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   38   east   2      2386.00  468.00   IOPadOut16mA  ``peak_data[14]``  output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   39   east   3      2386.00  562.00   IOPadOut16mA  ``peak_data[13]``  output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   40   east   4      2386.00  656.00   IOPadOut16mA  ``peak_data[12]``  output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   41   east   5      2386.00  750.00   IOPadOut16mA  ``peak_data[11]``  output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   42   east   6      2386.00  844.00   IOPadOut16mA  ``peak_data[10]``  output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   43   east   7      2386.00  938.00   IOPadIOVss    ``IOVSS``          ground     pad ring ground
+   44   east   8      2386.00  1032.00  IOPadIOVdd    ``IOVDD``          power      pad ring, 3.3 V
+   45   east   9      2386.00  1126.00  IOPadOut16mA  ``peak_data[9]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   46   east   10     2386.00  1220.00  IOPadOut16mA  ``peak_data[8]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   47   east   11     2386.00  1314.00  IOPadOut16mA  ``peak_data[7]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   48   east   12     2386.00  1408.00  IOPadOut16mA  ``peak_data[6]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   49   east   13     2386.00  1502.00  IOPadOut16mA  ``peak_data[5]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   50   east   14     2386.00  1596.00  IOPadOut16mA  ``peak_data[4]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   51   east   15     2386.00  1690.00  IOPadIOVss    ``IOVSS``          ground     pad ring ground
+   52   east   16     2386.00  1784.00  IOPadIOVdd    ``IOVDD``          power      pad ring, 3.3 V
+   53   east   17     2386.00  1878.00  IOPadOut16mA  ``peak_data[3]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   54   east   18     2386.00  1972.00  IOPadOut16mA  ``peak_data[2]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   55   east   19     2386.00  2066.00  IOPadOut16mA  ``peak_data[1]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   56   east   20     2386.00  2160.00  IOPadOut16mA  ``peak_data[0]``   output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   57   east   21     2386.00  2254.00  IOPadIn       ``peak_ready``     input      io_clk           arrival 12.0, hold 2.0  arrival 12.0, hold 2.0
+   58   east   22     2386.00  2348.00  IOPadOut16mA  ``peak_valid``     output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   59   north  14     2072.00  2620.00  IOPadOut16mA  ``scan_out[1]``    output     core_clk         none                    valid 12.0, hold 0.0
+   60   north  13     1944.00  2620.00  IOPadOut16mA  ``scan_out[0]``    output     core_clk         none                    valid 12.0, hold 0.0
+   61   north  12     1816.00  2620.00  IOPadOut16mA  ``status``         output     io_clk           valid 12.0, hold 0.0    valid 12.0, hold 0.0
+   62   north  11     1688.00  2620.00  IOPadVss      ``VSS``            ground     core ground
+   63   north  10     1560.00  2620.00  IOPadVdd      ``VDD``            power      core, 1.2 V
+   64   north  9      1432.00  2620.00  IOPadIn       ``rst_n``          input      asynchronous     max delay 7.0           held at 1
+   65   north  8      1304.00  2620.00  IOPadIOVdd    ``IOVDD``          power      pad ring, 3.3 V
+   66   north  7      1176.00  2620.00  IOPadIn       ``io_clk``         input      io_clk           period 20               period 40
+   67   north  6      1048.00  2620.00  IOPadIOVss    ``IOVSS``          ground     pad ring ground
+   68   north  5      920.00   2620.00  IOPadIn       ``scan_en``        input      static           held at 0               held at 1
+   69   north  4      792.00   2620.00  IOPadVss      ``VSS``            ground     core ground
+   70   north  3      664.00   2620.00  IOPadVdd      ``VDD``            power      core, 1.2 V
+   71   north  2      536.00   2620.00  IOPadIn       ``scan_in[1]``     input      core_clk         held at 0               arrival 12.0, hold 2.0
+   72   north  1      408.00   2620.00  IOPadIn       ``scan_in[0]``     input      core_clk         held at 0               arrival 12.0, hold 2.0
+   ===  =====  =====  =======  =======  ============  =================  =========  ===============  ======================  ======================
+
+7.3 Clock-to-out band
+---------------------
+
+The board's aggregation FPGA expects the outputs of all four chips within one band. The band below
+runs from the least clock-to-out at the fast corner to the greatest at the slow corner, for the
+outputs timed on ``io_clk``. It is measured in one OpenROAD session per corner, with sign-off's SPEF,
+the ``func`` constraints, propagated clocks and derates of 0.95 early and 1.05 late. Time zero is the
+rising ``io_clk`` edge at the input of the clock pad cell, so the board driver of the constraints
+(0.30 ns late at slow, 0.09 ns early at fast) is not included. Each output is timed into its 10 pF
+load.
+
+.. generated by make views (flow/views/clock_to_out.py) from commit edab690-dirty, database build/flow/results/ihp-sg13g2/plywood/eco/6_final.odb
+
+.. table:: Clock-to-out from the io_clk pad
+
+   ===================  ===============  ==================
+   Ports                Fast least (ns)  Slow greatest (ns)
+   ===================  ===============  ==================
+   ``peak_data[15:0]``  2.032            7.214
+   ``peak_valid``       2.053            6.183
+   ``hit_ready``        2.146            6.725
+   ``status``           2.107            6.383
+   band                 2.032            7.214
+   ===================  ===============  ==================
+
+The band runs from 2.032 to 7.214 ns, 5.182 ns wide. ``clock_to_out.txt`` lists each port with its
+launching register.

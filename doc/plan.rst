@@ -398,10 +398,11 @@ commit that adds the slice (59aa6fd); run 9 is the first run with it.
 10.4 Sign-off
 -------------
 
-Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and
-``shift`` at the slow, typical and fast corners. The chip is one level, so flat timing across a
-hierarchy does not apply. The project's own scripts measure insertion and skew, utilization,
-hold-buffer area, the scan flush, the four-state reset simulation and current density.
-``make signoff`` builds the routed database, repairs it in the ECO stage, adds seal ring and fill,
-and runs the whole sign-off with ``--record`` and then the scripts. Its first full pass is run 9
-(PLYWOOD-BDD Runs, run 9).
+Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and ``shift`` at the
+slow, typical and fast corners. The chip is one level, so flat timing across a hierarchy does not
+apply. The project's own scripts measure insertion and skew, utilization, hold-buffer area, the scan
+flush, the four-state reset simulation, current density and the antennas under the kit's deck
+without its diode credit. ``make signoff`` builds the routed database, repairs it in the two ECO
+rounds, adds seal ring and fill, runs the whole sign-off with ``--record``, then the scripts, and
+builds the hand-off views. Its first full pass is run 9, and the release run is run 10 (PLYWOOD-BDD
+Runs).
