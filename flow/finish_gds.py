@@ -41,12 +41,13 @@ TOP    = (5, 10, 8.75, 14, 0, 0)
 # coarse squares alone, under the 25% of MFil.h. Fill is at least 1 um wide
 # (MFil.a1). Run 10 put more cells in that window (SRAM diodes and ECO
 # buffers), and it read 24.88% with four grids of small squares, so two more
-# grids at quarter-pitch shifts fill the gaps that those leave.
+# grids at about quarter-pitch shifts fill the gaps that those leave. Every
+# shift stays on the 5 nm drawing grid.
 DENSE  = (5, 5, 5.6, 5.6, 0, 0)
 FINE_X = (1, 1, 1.75, 1.75, 0.875, 0)
 FINE_Y = (1, 1, 1.75, 1.75, 0, 0.875)
-FINE_A = (1, 1, 1.75, 1.75, 0.4375, 1.3125)
-FINE_B = (1, 1, 1.75, 1.75, 1.3125, 0.4375)
+FINE_A = (1, 1, 1.75, 1.75, 0.44, 1.31)
+FINE_B = (1, 1, 1.75, 1.75, 1.31, 0.44)
 
 #             layer  tiles                          to metal  to fill  to TRANS
 METALS = {
