@@ -21,16 +21,24 @@ did not reach.
    7    ad1d59c   route    -0.225       -2.891       --         +0.032  0         0      52.04%       ``route_run7.rst``
    9a   ca6ff66+  signoff  -0.016       -0.016       met        +0.033  0         18497  52.31%       ``signoff_run9.rst``
    9b   ca6ff66+  signoff  +0.061       0.000        met        +0.033  0         0      52.31%       ``signoff_run9.rst``
+   10a  106035d+  signoff  +0.059       0.000        met        +0.024  0         1      52.28%       ``signoff_run10.rst``
+   10b  106035d+  signoff  +0.059       0.000        met        +0.024  0         0      52.28%       ``signoff_run10.rst``
    ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in
 fdf9bf3 and f0c5605, at a filter width of 16. Placement timing uses ideal clocks and placement
 parasitics. The overflow of runs 2 and 4 comes from a trial global route of the placed database.
-Runs 5 and 6 give slack and hold from ``signoff run --only timing`` on the routed database with extracted
-parasitics (worst of every mode and corner), the router's violation count and the utilization of
-the routed database. Run 6 started from the placement of run 5. Runs 9a and 9b are the whole sign-off run of ``make signoff`` on one routed database (flow at
-ca6ff66; ECO, fill and sign-off at e9d802e and 66b0637); their slack is sign-off's worst over both
-modes and three corners, and DRC is the kit's deck with fill and density (run 9a's markers are fill
-shapes under the 1 um minimum width). Run 8 was a flow run of the frozen RTL without the register
-slice, used only to try the fill script; it decided nothing and has no record. From run 3 on, the flow times ``constraints/flow.sdc`` and stitches the four scan chains; the
-figures are the same against ``constraints/func.sdc``.
+Runs 5 and 6 give slack and hold from ``signoff run --only timing`` on the routed database with
+extracted parasitics (worst of every mode and corner), the router's violation count and the
+utilization of the routed database. Run 6 started from the placement of run 5. Runs 9a and 9b are
+the whole sign-off run of ``make signoff`` on one routed database (flow at ca6ff66; ECO, fill and
+sign-off at e9d802e and 66b0637); their slack is sign-off's worst over both modes and three corners,
+and DRC is the kit's deck with fill and density (run 9a's markers are fill shapes under the 1 um
+minimum width). Runs 10a and 10b are ``make signoff`` in a clean clone beside the locked limits on
+one routed database (flow at 106035d; ECO, sign-off and scripts at edab690, fill and sign-off again
+at 08feb1a), with the release run beside 10b; run 10a's DRC marker is one Metal2 density window
+under 25%. Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
+fill script; it decided nothing and has no record. From run 3 on, the flow times
+``constraints/flow.sdc`` and stitches the four scan chains; the figures are the same against
+``constraints/func.sdc``.
+
