@@ -104,7 +104,7 @@ export POST_PDN_TCL         = $(FLOW_DIR)/pdn_pad_taps.tcl
 # ============================================================================
 export PLACE_DENSITY         = 0.60
 export TNS_END_PERCENT       = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_netlist.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placement.tcl
 

@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) \
          $(FLOW_ARGS)
 
-.PHONY: synth floorplan place check-floorplan ci-place timing-place picture-place
+.PHONY: synth floorplan place check-floorplan check-spares ci-place timing-place picture-place
 
 synth:
 	$(ORFS) synth
@@ -37,16 +37,22 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULT)/3_place.odb \
 	  --config $(FLOW_CONFIG) --pads flow/pads.txt
 
+# Spare groups of the placed design against the plan
+check-spares:
+	$(PYTHON) scripts/check_spares.py --odb $(FLOW_RESULT)/3_place.odb
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # From an empty build folder through placement, then the early sign-off run on
-# the placed database and the floorplan check. Any failure stops the target.
+# the placed database, the floorplan check and the spare check. Any failure
+# stops the target.
 ci-place:
 	rm -rf $(addprefix $(FLOW_WORK)/,results logs reports objects)
 	$(ORFS) place
 	signoff run signoff/plywood.toml --early $(FLOW_RESULT)/3_place.odb --out $(EARLY_OUT)
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-spares
 
 # ----------------------------------------------------------------------------
 # Placement reports

@@ -16,9 +16,9 @@ IR_FOLDER       ?= $(BUILD)/signoff/plywood/ir
 SCAN_NETLIST    ?= $(SCRIPTS_RESULTS)/6_final.v
 SCAN_CHAINS     ?= $(SCRIPTS_RESULTS)/scan_chains.txt
 
-.PHONY: scripts reset-sim clock-report hold-area utilization current-density scan-flush \
+.PHONY: scripts reset-sim clock-report hold-area utilization current-density scan-flush spares \
         scripts-faults check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
-        check-utilization-fault check-scan-flush-fault
+        check-utilization-fault check-scan-flush-fault check-spares-fault
 
 # ----------------------------------------------------------------------------
 # Measurements
@@ -26,7 +26,7 @@ SCAN_CHAINS     ?= $(SCRIPTS_RESULTS)/scan_chains.txt
 # Each target fails when its figure misses the target or the script cannot
 # run. RESET_NETLIST empty simulates the RTL of design.json.
 
-scripts: reset-sim clock-report hold-area utilization current-density scan-flush antenna-strict
+scripts: reset-sim clock-report hold-area utilization current-density scan-flush spares antenna-strict
 
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py --build $(SCRIPTS_BUILD)/reset_sim \
@@ -51,6 +51,9 @@ scan-flush:
 	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --build $(SCRIPTS_BUILD)/scan_flush
 
+spares:
+	$(PYTHON) scripts/check_spares.py --odb $(FINAL_ODB) --chains $(SCAN_CHAINS)
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -68,7 +71,7 @@ define expect_failure
 endef
 
 scripts-faults: check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
-                check-utilization-fault check-scan-flush-fault
+                check-utilization-fault check-scan-flush-fault check-spares-fault
 
 # The status register loses its reset in a copy of the synthesized netlist
 $(SCRIPTS_BUILD)/fault/reset_lost.v: $(SCRIPTS_RESULTS)/1_2_yosys.v
@@ -100,6 +103,17 @@ $(SCRIPTS_BUILD)/fault/scan_cut.v: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 check-scan-flush-fault: $(SCRIPTS_BUILD)/fault/scan_cut.v
 	$(call expect_failure,$(PYTHON) scripts/scan_flush.py --netlist $< --chains $(SCAN_CHAINS) --build $(SCRIPTS_BUILD)/fault/scan_flush,$(SCRIPTS_BUILD)/fault/scan_flush.log,SCAN_FLUSH ERROR chain 1)
+
+# A copy of the final database loses the first group of the west upper bank
+# channel, and the core_clk spare flop of the first spine group moves to an
+# io_clk leaf
+$(SCRIPTS_BUILD)/fault/spares_bad.odb: $(FINAL_ODB)
+	@mkdir -p $(dir $@)
+	SPARES_IN=$(abspath $<) SPARES_OUT=$(abspath $@) openroad -no_init -exit scripts/spares_fault.tcl
+
+check-spares-fault: $(SCRIPTS_BUILD)/fault/spares_bad.odb
+	$(call expect_failure,$(PYTHON) scripts/check_spares.py --odb $< --chains $(SCAN_CHAINS),$(SCRIPTS_BUILD)/fault/spares.log,bank0_1 1 of 2)
+	@grep -qF 'clock from io, planned core' $(SCRIPTS_BUILD)/fault/spares.log || { echo "check-spares-fault: FAIL, the flop on io_clk was not reported"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Repair buffers and tie cells by cause
