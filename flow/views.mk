@@ -18,7 +18,7 @@ VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEWS_SRAM     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 VIEWS_FILES    = plywood.gds plywood.v plywood_pg.v plywood.lef $(VIEWS_MODES:%=plywood_%.sdc) \
                  $(VIEWS_CORNERS:%=plywood_%.spef) $(VIEWS_CORNERS:%=plywood_%.lib) \
-                 pads.csv pads.rst clock_to_out.txt clock_to_out.rst clock_report.txt
+                 pads.csv pads.rst spares.csv clock_to_out.txt clock_to_out.rst clock_report.txt
 
 VIEWS_STEP     = flow/views/step.sh
 VIEWS_ENV      = env VIEWS_OUT=$(abspath $(VIEWS_OUT)) VIEWS_WORK=$(abspath $(VIEWS_WORK)) \
@@ -99,12 +99,15 @@ views-read: views-write
 	  $(VIEWS_PYTHON) flow/views/check_gds.py --gds $(VIEWS_OUT)/plywood.gds
 
 # ----------------------------------------------------------------------------
-# Pad list and clock-to-out band
+# Pad list, spare table and clock-to-out band
 # ----------------------------------------------------------------------------
 views-tables: views-read
 	$(VIEWS_STEP) "pad list" $(VIEWS_WORK)/pad_list.log \
 	  $(PYTHON) flow/views/pad_list.py --odb $(VIEWS_ODB) --sdc $(VIEWS_OUT) --database "$(VIEWS_LABEL)" \
 	  --csv $(VIEWS_OUT)/pads.csv --rst $(VIEWS_OUT)/pads.rst
+	$(VIEWS_STEP) "spare table" $(VIEWS_WORK)/spare_table.log \
+	  $(PYTHON) flow/views/spare_table.py --odb $(VIEWS_ODB) --database "$(VIEWS_LABEL)" \
+	  --csv $(VIEWS_OUT)/spares.csv
 	for band in slow_1p08V_125C:max fast_1p32V_m40C:min; do \
 	  corner=$${band%:*}; \
 	  $(VIEWS_STEP) "clock-to-out $$corner" $(VIEWS_WORK)/clock_to_out_$$corner.log \
