@@ -4,7 +4,8 @@ PLYWOOD-BDD Design Review
 
 The plan was reviewed against the requirements alone, by working concrete cases through it: ordinary
 operation, limits and mode changes, and budgets. A second review of the plan added R12 to R14, and
-R15 was found during implementation. C1 came from a review of the constraints after run 9. Each
+R15 was found during implementation. C1 came from a review of the constraints after run 9, and S1 to
+S5 from a review of the spare-cell plan for release 1.1 (PLYWOOD-BDD Design Plan, section 11). Each
 finding is listed below with its failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Testbench runs are named by their plusargs, and the bank models are
 described in PLYWOOD-BDD Bank Models.
@@ -74,4 +75,26 @@ described in PLYWOOD-BDD Bank Models.
           asynchronous reset through the bypass, covered                ``shift``, and the interface states that it never   excepted endpoints 16,474 before, 168
           only by a 7 ns bound from the pad, with removal               changes while ``scan_en`` is high.                  after (``exceptions`` figure), 168 on
           untimed.                                                                                                          run 10
+   S1     A spare scan flip-flop with its scan enable tied    serious   Spare flip-flops are stitched into their own        spare check (``flops.domain``: domain,
+          low and outside the four chains fails the                     domain's chains, with scan enable on ``scan_en``,   reset, scan enable and chain of each spare
+          floorplan check's scan items, and a fix that uses             reset on the domain's synchronized reset and D      flop), floorplan check's scan items and
+          it adds a register without scan whose reset and               tied, so a fix rewires only D and Q.                the scan flush with the new chain lengths
+          scan enable need new loads on trees built at the
+          fanout floor.
+   S2     The worst setup path, the bank loop                 serious   The distance limit (290 um routed) comes from the   spare check's routed distance per region
+          (``read_data_q`` to ``result_newer_q``, +0.059 ns             delay that a fix on an ordinary path (0.7 ns of     and kind against 290 um; PLYWOOD-BDD
+          slow in release 1.0), is shorter than one added               slack or more) can afford at drive 1, and the plan  Design Plan section 11.3
+          gate, so a rule that any fix fits within the                  names the 76 endpoints too tight for a fix in
+          loop's slack has no solution.                                 metal.
+   S3     Hold is met with delay cells, SRAM inputs need      serious   Every group holds a delay cell; groups between      spare table and the spare check's count
+          1.03 ns slow and 0.40 ns fast, and each logic-                SRAM pin rows hold three delay cells and two        per kind and group, and its distance from
+          driven SRAM input carries a diode, so a fix that              antenna diodes.                                     every SRAM input pin to the nearest delay
+          re-drives an SRAM input needs cells no group of                                                                   cell and diode
+          logic kinds holds.
+   S4     A group in one bank channel lies about 300 um in a  serious   Every region that SRAMs and keep-outs bound has     spare check (``regions.groups``, and
+          straight line from logic in the next channel, but             its own groups, and distance is measured as a       ``distance`` by search on a 5 um grid with
+          a wire between them runs round the SRAM ends.                 route around the macros.                            the SRAMs as obstacles)
+   S5     About 18 tied inputs a group on one tie cell a      serious   At most eight loads on each spare tie, all of its   spare check (``ties.loads``), sign-off's
+          level exceed the library's fanout limit of 8,                 own group.                                          fanout check
+          which sign-off holds on every net.
    =====  ==================================================  ========  ==================================================  ==========================================

@@ -262,8 +262,9 @@ placement.
 The first estimate of about 31,000 cells counted the synthesized logic and the flip-flops. The
 library's fanout limit of 8, which sign-off holds on every net, the clock trees, hold repair and the
 SRAMs' constant and antenna cells come on top, and the plan is corrected to about 42,350 cells as
-placed. The table below gives the cells of run 10's final database by kind, from ``make
-utilization`` and ``make repair-census``, against the first estimate and the corrected plan.
+placed, and to 43,070 with the spare cells of release 1.1. The table below gives the cells of run
+10's final database by kind, from ``make utilization`` and ``make repair-census``, against the first
+estimate and the corrected plan.
 
 .. table:: Cells as placed
 
@@ -280,7 +281,9 @@ utilization`` and ``make repair-census``, against the first estimate and the cor
    hold buffers                                        --          1,850       1,837
    tie cells, up to eight SRAM pins each               --          450         444
    antenna diodes (SRAM inputs and router repair)      --          650         642
-   all                                                 31,000      42,350      42,316
+   spare cells with their ties (section 11), from      --          720         --
+   release 1.1
+   all                                                 31,000      43,070      42,316
    ==================================================  ==========  ==========  ==========
 
 The floor of the buffer trees is ceil((loads - 8) / 7) buffers for each net: 1,168 for the scan
@@ -406,3 +409,155 @@ without its diode credit. ``make signoff`` builds the routed database, repairs i
 rounds, adds seal ring and fill, runs the whole sign-off with ``--record``, then the scripts, and
 builds the hand-off views. Its first full pass is run 9, and the release run is run 10 (PLYWOOD-BDD
 Runs).
+
+11 Spare cells
+==============
+
+Release 1.0 had no spare cells, so any fix after the base layers are made would have needed new base
+masks. From release 1.1 on, groups of spare cells stand in every region of the floorplan, so that a
+later fix can be made in metal and vias only. The RTL, the outline, the pad ring, the macro places,
+the power grid, the constraints and the function are those of release 1.0.
+
+11.1 Kinds
+----------
+
+The kinds are chosen from the logic that a fix is likeliest to touch: the bank read-modify-write loop
+(saturating add, forward select, write data), the crossbar selects, the filter compares, the centroid
+divider, the sequencer and configuration state, and the I/O-side logic of both FIFOs and the port
+registers. That logic is mapped at drive 1 (85% of its gates), the repairs buffer at drives 1 to 8,
+and hold is met with ``sg13g2_dlygate4sd3_1``. Every group holds the kinds below, at the drive of the
+logic it would join; ``flow/spares.txt`` holds the same figures for the flow and the check.
+
+.. table:: Spare cells of each group type
+
+   ============  ==========================  =========================================  ======  =====  ====
+   Kind          Cell                        Use in a fix                               logic   sram   io
+   ============  ==========================  =========================================  ======  =====  ====
+   ``nand2``     ``sg13g2_nand2_1``          gating, decode, with ``inv`` any function  2       2      2
+   ``nor2``      ``sg13g2_nor2_1``           gating, decode                             1       1      1
+   ``inv``       ``sg13g2_inv_1``            polarity                                   2       2      2
+   ``xnor2``     ``sg13g2_xnor2_1``          compare, adder bit, parity                 1       1      1
+   ``mux2``      ``sg13g2_mux2_1``           forward and crossbar select                1       1      1
+   ``a22oi``     ``sg13g2_a22oi_1``          AND-OR-invert of the crossbar selects      1       1      1
+   ``o21ai``     ``sg13g2_o21ai_1``          OR-AND-invert, enables                     1       1      1
+   ``buf``       ``sg13g2_buf_2``            re-drive of a moved or longer net          1       1      1
+   ``dly``       ``sg13g2_dlygate4sd3_1``    hold, as the hold repair uses              1       3      3
+   ``diode``     ``sg13g2_antennanp``        antenna of a rewired SRAM input            0       2      2
+   ``sdfcore``   ``sg13g2_sdfrbpq_1``        a new or moved ``core_clk`` register       1       1      0
+   ``sdfio``     ``sg13g2_sdfrbpq_1``        a new or moved ``io_clk`` register         0       0      2
+   ``tie``       ``sg13g2_tielo``            holds up to eight spare inputs low         3       4      4
+   ============  ==========================  =========================================  ======  =====  ====
+
+Groups of type ``sram`` and ``io`` lie between SRAM pin rows, where every input that logic drives
+carries a diode and meets hold only with delay cells (1.03 ns at the slow corner and 0.40 ns at the
+fast corner, about two to three ``dlygate4sd3_1`` in series), so a fix that re-drives an SRAM input
+finds three delay cells and two diodes in the group beside the pins. The flip-flop is the same scan
+flip-flop with reset as every register of the chip.
+
+11.2 Regions and groups
+-----------------------
+
+The SRAMs and their 20 um keep-outs bound the regions, and every region has groups of its own. The
+regions are found from the macro places by ``flow/spare_groups.py``, which the flow hook and the check
+share.
+
+.. table:: Regions and their groups
+
+   ==========================  =======================================================  =====  ============
+   Region                      Bounds                                                   Type   Groups
+   ==========================  =======================================================  =====  ============
+   ``bank0_1``, ``bank2_3``,   the 100 um channel between the pins of a bank pair,      sram   2 each, at a
+   ``bank4_5``, ``bank6_7``    from the core edge to the spine                                 quarter and
+                                                                                               three
+                                                                                               quarters
+   ``hit_port``,               the outer third of a FIFO channel (between the FIFO's    io     1 each
+   ``peak_port``               pins and the back of bank 0 or 4): the port registers
+   ``hit_io``, ``peak_io``     the middle third: the FIFO's ``io_clk`` side             io     1 each
+   ``hit_core``,               the third at the spine: the FIFO's ``core_clk`` side     sram   1 each
+   ``peak_core``
+   ``spine``                   between the SRAM columns, above the lowest bank          logic  covering
+   ``south``                   the core south of the SRAMs                              logic  covering
+   ==========================  =======================================================  =====  ============
+
+In the channels and the FIFO thirds the groups stand at fixed places along the channel's centre line.
+In the spine and the south logic the groups are placed after global placement by a greedy covering of
+the logic cells: group places are taken one by one where they cover the most uncovered cells within
+260 um (Manhattan distance, which is the routed distance inside one region, since no macro stands in
+it), until every logic cell is covered. Run 11 placed 7 groups in the spine and 22 in the south.
+Between the covering radius and the distance limit below lie 30 um for legalization, the clock tree
+and repair moving cells after the groups are placed.
+
+Spare ``io_clk`` flip-flops stand only in the port-register and FIFO I/O-side thirds, and ``core_clk``
+flip-flops everywhere else.
+
+11.3 Distance
+-------------
+
+Every logic cell of a region lies within 290 um of the nearest spare of each kind that its region
+plans, and every SRAM input pin of a channel within 290 um of the nearest delay cell and diode. The
+distance is a route: the spare check searches a 5 um grid over the core with the SRAMs as obstacles,
+so a wire runs round the SRAM ends on Metal2 to Metal4, never across a macro.
+
+The limit is set by what a fix on an ordinary path can afford at the slow corner. A fix that inserts
+one drive-1 gate at routed distance D takes a wire of D to the group and one of D back. With the
+flow's wire estimate of 0.173 fF/um, at D = 290 um the path's driver (drive 1, about 4.3 ns/pF) sees
+50 fF more, about 0.22 ns, and the spare ``nand2_1`` drives 50 fF plus the sink pin in about 0.30 ns;
+wire resistance and the slower input slew add about 0.07 ns. The fix costs about 0.6 ns, so an
+ordinary path is one with at least 0.7 ns of setup slack at the slow corner, where 0.1 ns is kept for
+the derates and routing. In release 1.0 (run 10) 16,755 of the 16,831 ``func`` setup endpoints at the
+slow corner had that slack.
+
+The other 76 endpoints are too tight for any fix in metal that adds delay:
+
+* the bank loop, ``read_data_q`` to ``result_newer_q`` in each bank (60 endpoints, worst +0.059 ns),
+  less than one added gate;
+* the SRAM data and address inputs (10 endpoints), whose 5.55 ns clock-to-output and input setup
+  leave little;
+* the filter's line assembly ``data`` registers (6 endpoints).
+
+A fix on those paths needs new base layers (a retimed stage in the RTL, or larger cells), or a metal
+change that removes at least as much delay as it adds, such as moving a load to a spare buffer.
+
+11.4 Connections
+----------------
+
+* Every spare input is tied low, through ``sg13g2_tielo`` cells of its own group with at most eight
+  loads each (the library's fanout limit, which sign-off holds on every net). Low holds each kind
+  quiet: gates give a constant output and the flip-flop's D is 0. Outputs of the combinational spares
+  are left open.
+* Combinational spares, their tie cells and tie nets are don't-touch, so that no repair, resize or
+  buffer removal changes them. They are created after global placement, with their supplies joined
+  before don't-touch is set.
+* Spare flip-flops are full members of their domain: clock on the domain's clock net before the tree
+  is built, so that the tree builder makes them sinks of the nearest leaf, balanced with the other
+  flops and counted in skew and insertion; reset on the net of the nearest flop on the domain's
+  synchronized reset (the reset synchronizer behind its scan gate); scan enable on the nearest flop's
+  ``scan_en`` net; D tied. They are not don't-touch, so that the tree builder and the repairs treat them
+  as any other flop. The scan stitch runs after the groups are placed and takes them into the chains
+  by location, ``core_clk`` flops into chains 0 to 2 and ``io_clk`` flops into chain 3. A later fix
+  rewires only D and Q.
+* Names are ``spare_<region>_g<n>_<kind>_<i>``, and a tie ``spare_<region>_g<n>_tie_<i>``.
+  ``make views`` writes the spare table (name, cell, kind, clock domain, centre, group and region)
+  from the final database, and the release copy is committed as ``doc/spare_table.csv``.
+
+11.5 Budget
+-----------
+
+One group of type ``logic`` is 196 um2, ``sram`` 247 um2 and ``io`` 310 um2. Run 11's 43 groups
+hold 719 cells (143 of them ties) and 9,391 um2, about 1.1% of the routed standard-cell area. The
+outline does not change. Section 7.3 counts the spares as their own row of cells as placed.
+
+11.6 Check
+----------
+
+``scripts/check_spares.py`` reads a placed or routed database. ``make check-spares`` runs it on the
+placed database in CI, and ``make spares`` on the final database within ``make scripts``. It reports
+per group the count of each kind, per region the number of groups, the number of logic cells and the
+largest routed distance to each planned kind, the load count of every spare tie, and the clock
+domain, reset, scan enable and chain of every spare flip-flop, and it fails on any figure off this
+section: a kind or count off its group type, a region without its groups, a distance over 290 um, a
+tie with more than eight loads or loads outside its group, an input not tied, a spare not don't-touch,
+a flip-flop off its planned domain, its domain's reset or ``scan_en``, or outside the chains, and
+spares over 1.2% of the standard-cell area. ``make check-spares-fault`` removes one group of the
+``bank0_1`` channel and moves one ``core_clk`` spare flip-flop onto an ``io_clk`` leaf in a copy of the
+final database, and passes only when the check fails on both.

@@ -10,7 +10,8 @@ import sys
 
 UTILIZATION_PCT = 52.0
 TOLERANCE_POINTS = 1.5
-PLANNED_CELLS = 42350
+# 42,350 of the plan's section 7.3 and the 719 spare cells of its section 11
+PLANNED_CELLS = 43069
 
 parser = argparse.ArgumentParser(description="Utilization of the core and the cells as placed")
 parser.add_argument("--odb", required=True, help="placed database, any stage from 3_place.odb on")
@@ -45,11 +46,12 @@ if core_area <= 0:
 # Cells by kind
 # ----------------------------------------------------------------------------
 # Fill and decap are CORE SPACER in the kit's LEF and count nowhere. Taps
-# and antenna diodes count toward utilization, as macros do. A clock-tree
+# and antenna diodes count toward utilization, as macros do. Spare cells
+# (names from flow/spares.tcl) are a kind of their own, ties included. A clock-tree
 # cell is a buffer or inverter that a clock net drives.
 kinds = {name: [0, 0.0] for name in
          ("flops", "clock gates", "other logic", "repair buffers", "tie cells",
-          "clock tree", "hold buffers", "antenna diodes", "taps")}
+          "clock tree", "hold buffers", "antenna diodes", "taps", "spare cells")}
 macros = [0, 0.0]
 unplaced = []
 hold_pattern = re.compile(arguments.hold_pattern)
@@ -69,7 +71,9 @@ for inst in block.getInsts():
         unplaced.append(inst.getName())
     clocked = any(term.isInputSignal() and term.getNet() is not None and
                   term.getNet().getSigType() == "CLOCK" for term in inst.getITerms())
-    if kind == "CORE_ANTENNACELL":
+    if inst.getName().startswith("spare_"):
+        group = "spare cells"
+    elif kind == "CORE_ANTENNACELL":
         group = "antenna diodes"
     elif kind == "CORE_WELLTAP":
         group = "taps"
