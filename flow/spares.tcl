@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 # The scan stitch, which runs next, puts a gate at the row site nearest each
 # scan output pad's core pin, so those places are covered too.
 foreach inst [$block getInsts] {
-  if {![string match u_pad_scan_out_* [$inst getName]]} {
+  if {![regexp {^u_pad_scan_out_\d+$} [$inst getName]] || ![[$inst getMaster] isPad]} {
     continue
   }
   set box [[$inst findITerm c2p] getBBox]
