@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) \
          $(FLOW_ARGS)
 
-.PHONY: synth floorplan place check-floorplan check-spares ci-place timing-place picture-place
+.PHONY: synth floorplan place check-floorplan check-spares ci-place timing-place picture-place picture-spares
 
 synth:
 	$(ORFS) synth
@@ -71,6 +71,12 @@ timing-place:
 picture-place:
 	PLACE_ODB=$(abspath $(FLOW_RESULT))/3_place.odb PICTURE=$(abspath $(FLOW_WORK))/plywood_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/place_picture.tcl
+
+# Routed chip with the spare groups highlighted, from the final database
+PICTURE_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/plywood/eco/6_final.odb
+picture-spares:
+	PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE=$(abspath $(FLOW_WORK))/plywood_spares.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/spare_picture.tcl
 
 # Any other ORFS target, for example flow-clean_place or flow-gui_place
 flow-%:
