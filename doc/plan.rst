@@ -494,7 +494,10 @@ flip-flops everywhere else.
 -------------
 
 Every logic cell of a region lies within 290 um of the nearest spare of each kind that its region
-plans, and every SRAM input pin of a channel within 290 um of the nearest delay cell and diode. The
+plans, and every SRAM input pin of a channel within 290 um of the nearest delay cell and diode. A
+logic cell is a gate or a flip-flop, where a fix breaks or taps a net. The repairs' buffers and
+delay cells only carry a net along (long wires to the pads, fanout trees, hold), and a fix reaches
+such a net at its driver or loads; the check reports their distance apart and does not judge it. The
 distance is a route: the spare check searches a 5 um grid over the core with the SRAMs as obstacles,
 so a wire runs round the SRAM ends on Metal2 to Metal4, never across a macro.
 

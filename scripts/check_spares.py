@@ -5,7 +5,8 @@
 # Reads a placed or routed database and checks the spare groups against the
 # PLYWOOD-BDD Design Plan, section 11: kinds and counts of each group (the
 # figures of flow/spares.txt), groups in every region, the largest routed
-# distance from a logic cell (and, for the SRAM kinds, from an SRAM input pin)
+# distance from a logic cell (a gate or flip-flop; repair buffers and delay
+# cells are reported apart) and, for the SRAM kinds, from an SRAM input pin
 # to the nearest spare of each kind the region plans, the loads of every
 # spare tie, the inputs all tied and the combinational spares don't-touch, and
 # the clock domain, reset, scan enable and chain of every spare flip-flop.
@@ -322,7 +323,11 @@ def check(block, kinds, chains_file):
             for inst in found:
                 sources[kind].append(centre(inst, um))
     distance = {kind: grid.distances(points) for kind, points in sources.items() if kind != "tie"}
+    # Logic cells are the gates and flip-flops where a fix breaks or taps a
+    # net. Buffers and delay cells of the repairs only carry a net along (long
+    # wires to the pads, fanout trees, hold), so they are reported apart.
     logic = collections.defaultdict(list)
+    carriers = collections.defaultdict(list)
     for inst in insts:
         master = inst.getMaster()
         if master.getType() != "CORE" or inst.getName().startswith("spare_") or \
@@ -334,7 +339,10 @@ def check(block, kinds, chains_file):
         x, y = centre(inst, um)
         region = spare_groups.region_of(list(regions.values()), x, y)
         if region:
-            logic[region].append((x, y, inst.getName()))
+            if re.match(r"sg13g2_(buf|dlygate)", master.getName()):
+                carriers[region].append((x, y, inst.getName()))
+            else:
+                logic[region].append((x, y, inst.getName()))
     pins = collections.defaultdict(list)
     for inst in insts:
         if not inst.getMaster().isBlock():
@@ -375,9 +383,18 @@ def check(block, kinds, chains_file):
                 far.append(f"{name} {kind} {worst:.0f} um at {where}")
         print(f"{name:<11} {region['type']:<6} {len(per_region.get(name, [])):>6} {len(cells):>6}  " + " ".join(row))
     print()
+    worst_carrier = (0.0, "", "")
+    for name, cells in carriers.items():
+        for x, y, what in cells:
+            steps = distance["buf"][grid.point(x, y)] if "buf" in distance else -1
+            d = float("inf") if steps < 0 else steps * GRID_UM
+            if d > worst_carrier[0]:
+                worst_carrier = (d, what, name)
+    print(f"note: {sum(len(c) for c in carriers.values())} repair buffers and delay cells, not judged: the "
+          f"farthest, {worst_carrier[1]} in {worst_carrier[2]}, lies {worst_carrier[0]:.0f} um from a spare buffer")
     report(not far, "distance", f"{len(far)} over {limit:.0f} um: {'; '.join(far[:6])}" if far else
-           f"every logic cell, and every SRAM input pin for {', '.join(sram_kinds)}, within {limit:.0f} um "
-           f"routed of each planned kind")
+           f"every logic cell (gate or flip-flop), and every SRAM input pin for {', '.join(sram_kinds)}, "
+           f"within {limit:.0f} um routed of each planned kind")
 
 
 def main():
