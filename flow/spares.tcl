@@ -228,7 +228,7 @@ while {[gets $handle line] >= 0} {
   set ties [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
   for {set index 0} {$index < $ties} {incr index} {
     set tie [odb::dbInst_create $block $tie_master "spare_${group}_tie_$index"]
-    set net [odb::dbNet_create $block "spare_${group}_tie_$index"]
+    set net [odb::dbNet_create $block "spare_${group}_tie_${index}_lo"]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $inputs [expr {$index * $tie_fanout}] [expr {($index + 1) * $tie_fanout - 1}]] {
       $iterm connect $net
