@@ -23,6 +23,8 @@ did not reach.
    9b   ca6ff66+  signoff  +0.061       0.000        met        +0.033  0         0      52.31%       ``signoff_run9.rst``
    10a  106035d+  signoff  +0.059       0.000        met        +0.024  0         1      52.28%       ``signoff_run10.rst``
    10b  106035d+  signoff  +0.059       0.000        met        +0.024  0         0      52.28%       ``signoff_run10.rst``
+   11   f686bc8+  signoff  +0.237       0.000        met        +0.017  0         --     52.34%       ``spares_run11.rst``
+   11b  edf56b6   place    --           --           --         --      --        --     51.9%        ``spares_run11.rst``
    ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in
@@ -37,7 +39,10 @@ and DRC is the kit's deck with fill and density (run 9a's markers are fill shape
 minimum width). Runs 10a and 10b are ``make signoff`` in a clean clone beside the locked limits on
 one routed database (flow at 106035d; ECO, sign-off and scripts at edab690, fill and sign-off again
 at 08feb1a), with the release run beside 10b; run 10a's DRC marker is one Metal2 density window
-under 25%. Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
+under 25%. Run 11 is the first flow with the spare cells, from run 10's synthesis and floorplan, with a sign-off
+run of every check but ``lock``, the function checks, DRC and LVS (its slack is that run's); run 11b
+repeated its placement after a fix, and its utilization is the floorplan check's routed estimate.
+Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
 fill script; it decided nothing and has no record. From run 3 on, the flow times
 ``constraints/flow.sdc`` and stitches the four scan chains; the figures are the same against
 ``constraints/func.sdc``.
