@@ -5,3 +5,14 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/pre_global_route.tcl
 source $flow_dir/sram_diodes.tcl
+
+# Run 12's tree routed its channel branches round the SRAM ends, and global
+# routing ended with 14 overflows in three gcells at the corners of bank 3 and
+# bank 7 (the channel mouth at (1062, 1487) and the south ends at (1062, 1350)
+# and (1429, 1350)), on Metal4 across and Metal5 along, where the clock nets,
+# held to those two layers, turn with the signals. Metal4 and Metal5 carry
+# 15% and 7% of their resources over the chip, so this stage keeps 5% of
+# them in reserve rather than 15%; on run 12's tree that leaves no overflow.
+# The ECO's incremental routes keep the settings of pre_global_route.tcl.
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
