@@ -182,17 +182,19 @@ and ``scan_en`` are high and both clocks run at up to 25 MHz. With ``test_mode``
 flip-flop sees ``rst_n`` directly and every clock gate is open. ``rst_n`` must be high from before
 the first shift edge to after the last and never changes while ``scan_en`` is high. Its release is
 not timed against either clock, so in test mode it must be released while both clocks are stopped.
-The chains are listed below with their lengths in the routed netlist.
+The chains are listed below with their lengths in the routed netlist of release 1.1 (run 12), whose
+chains hold the 47 spare flip-flops of PLYWOOD-BDD Design Plan, section 11, with the others. Release
+1.0 had 2,641, 2,640, 2,640 and 227.
 
 .. table:: Scan chains
 
    =====  ===============  ================  ============  =======================  ==========
    Chain  Input            Output            Clock         Flip-flops               Length
    =====  ===============  ================  ============  =======================  ==========
-   0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  core domain              2,641
-   1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  core domain              2,640
-   2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  core domain              2,640
-   3      ``scan_in[3]``   ``scan_out[3]``   ``io_clk``    I/O domain               227
+   0      ``scan_in[0]``   ``scan_out[0]``   ``core_clk``  core domain, 17 spares   2,654
+   1      ``scan_in[1]``   ``scan_out[1]``   ``core_clk``  core domain, 12 spares   2,653
+   2      ``scan_in[2]``   ``scan_out[2]``   ``core_clk``  core domain, 10 spares   2,653
+   3      ``scan_in[3]``   ``scan_out[3]``   ``io_clk``    I/O domain, 8 spares     235
    =====  ===============  ================  ============  =======================  ==========
 
 A scan flush simulation of the routed netlist shifts a pattern through every chain (``make

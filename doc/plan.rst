@@ -483,7 +483,7 @@ In the channels and the FIFO thirds the groups stand at fixed places along the c
 In the spine and the south logic the groups are placed after global placement by a greedy covering of
 the logic cells: group places are taken one by one where they cover the most uncovered cells within
 260 um (Manhattan distance, which is the routed distance inside one region, since no macro stands in
-it), until every logic cell is covered. Run 11 placed 7 groups in the spine and 22 in the south.
+it), until every logic cell is covered. Run 12 (release 1.1) placed 7 groups in the spine and 22 in the south.
 Between the covering radius and the distance limit below lie 30 um for legalization, the clock tree
 and repair moving cells after the groups are placed.
 
@@ -546,7 +546,7 @@ change that removes at least as much delay as it adds, such as moving a load to 
 11.5 Budget
 -----------
 
-One group of type ``logic`` is 196 um2, ``sram`` 247 um2 and ``io`` 310 um2. Run 11's 43 groups
+One group of type ``logic`` is 196 um2, ``sram`` 247 um2 and ``io`` 310 um2. Run 12's 43 groups
 hold 719 cells (143 of them ties) and 9,391 um2, about 1.1% of the routed standard-cell area. The
 outline does not change. Section 7.3 counts the spares as their own row of cells as placed.
 
