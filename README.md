@@ -4,7 +4,7 @@ PLYWOOD-BDD is a Bragg disk detector for event-driven 4D-STEM cameras, built in 
 programmable 7 x 7 template into a rolling accumulator window around every electron hit of a 256 x 256
 frame, finds the local maxima above a threshold row by row, and sends each maximum as an 8.4
 sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock, ten two-port SRAMs,
-72 pads and @@CELLS_ROUND@@ standard cells as placed, 719 of them spare cells for fixes in metal, on a
+72 pads and (run 12, to follow) standard cells as placed, 719 of them spare cells for fixes in metal, on a
 die of 2.49 x 2.73 mm.
 
 <img src="runs/pictures/route_run12.png" width="360" alt="routed chip, run 12"> <img src="runs/pictures/spares_run12.png" width="360" alt="spare groups, run 12">
@@ -13,69 +13,69 @@ The pictures show the release 1.1 database (run 12) after routing and the ECO: o
 and peak FIFO at the top, the eight accumulator banks in two columns with their channels, and the
 logic in the spine and the south; on the right the 43 spare groups (green) over the Metal2 routing.
 
-**Release 1.1 is commit @@RELEASE@@.** Only `SIGNOFF PASS` from the `signoff` command counts as
+**Release 1.1 is in its closing run (run 12); release 1.0 (commit 08feb1a) is the signed-off release until run 12's figures stand here.** Only `SIGNOFF PASS` from the `signoff` command counts as
 sign-off. `make signoff` from a clean clone beside the locked limits (run 12) ended `SIGNOFF PASS
-plywood: @@SO_PASSED@@ passed; not applicable: frozen, rebuilt, levels, faults, record`, every project script
+plywood: (run 12, to follow) passed; not applicable: frozen, rebuilt, levels, faults, record`, every project script
 passed (clock report, strict antenna deck, reset simulation, hold-buffer area, utilization, current
 density, scan flush, spare check) and `make views` built and read back every hand-off view.
-`signoff run signoff/plywood.toml --release` on the same build ended `@@RELEASE_LINE@@`, with `record`
-comparing against runs/signoff.csv. Commits after @@RELEASE@@ change only run records and documents.
+`signoff run signoff/plywood.toml --release` on the same build ended `(run 12, to follow)`, with `record`
+comparing against runs/signoff.csv. Commits after (run 12, to follow) change only run records and documents.
 
 Release 1.1 adds spare cells to release 1.0, so that a later fix can be made in metal and vias only:
 43 groups of tied, don't-touch gates, delay cells, diodes and scan flip-flops in every region that
 the SRAMs bound (doc/plan.rst section 11). The RTL, outline, pad ring, macro places, power grid,
 constraints and function are those of release 1.0.
 
-| Figure | Release 1.0 (run 10, 08feb1a) | Release 1.1 (run 12, @@RELEASE@@) |
+| Figure | Release 1.0 (run 10, 08feb1a) | Release 1.1 (run 12, (run 12, to follow)) |
 |---|---|---|
-| spare cells | none | 719 in 43 groups (47 scan flip-flops, 143 ties), 9,391 um2, @@SPARE_PCT@@ of the standard-cell area |
-| cells as placed | 42,316 | @@CELLS@@ |
-| utilization | 52.28% | @@UTIL@@ |
-| setup, worst over modes and corners | +0.059 ns | @@SETUP@@ |
-| hold, worst over modes and corners | +0.024 ns | @@HOLD@@ |
-| core clock insertion / skew, slow | 3.019 / 0.543 ns | @@CORE_CLK@@ |
-| I/O clock insertion / skew, slow | 1.412 / 0.226 ns | @@IO_CLK@@ |
-| hold buffers | 3.40% of cell area | @@HOLDBUF@@ |
-| power, typical corner | 90.5 mW | @@POWER@@ |
-| static IR drop, VDD / VSS | 0.49% / 0.52% | @@IR@@ |
+| spare cells | none | 719 in 43 groups (47 scan flip-flops, 143 ties), 9,391 um2, (run 12, to follow) of the standard-cell area |
+| cells as placed | 42,316 | (run 12, to follow) |
+| utilization | 52.28% | (run 12, to follow) |
+| setup, worst over modes and corners | +0.059 ns | (run 12, to follow) |
+| hold, worst over modes and corners | +0.024 ns | (run 12, to follow) |
+| core clock insertion / skew, slow | 3.019 / 0.543 ns | (run 12, to follow) |
+| I/O clock insertion / skew, slow | 1.412 / 0.226 ns | (run 12, to follow) |
+| hold buffers | 3.40% of cell area | (run 12, to follow) |
+| power, typical corner | 90.5 mW | (run 12, to follow) |
+| static IR drop, VDD / VSS | 0.49% / 0.52% | (run 12, to follow) |
 | scan chains | 2,641, 2,640, 2,640, 227 | 2,654, 2,653, 2,653, 235 |
 
-@@CHANGE_NOTE@@
+(run 12, to follow)
 
 ## Targets and measured results
 
 The table gives each target of the specification against the figure measured on the release run,
 run 12 (`make signoff` in a clean clone beside the locked limits: flow stages to the clock trees at
-a417f1d, global routing and all later stages at @@RELEASE@@, runs/signoff_run12.rst). Slack is
+a417f1d, global routing and all later stages at (run 12, to follow), runs/signoff_run12.rst). Slack is
 sign-off's worst over both modes and three corners with extracted parasitics.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup @@SETUP@@ | run 12, @@RELEASE@@ |
-| I/O clock | 50 MHz (20 ns) | met within the same figure | run 12, @@RELEASE@@ |
-| hold, extracted | 0 | @@HOLD@@ | run 12, @@RELEASE@@ |
-| cycles per hit (workload) | at most 4.1 | 4.007 | run 12, @@RELEASE@@ (`goals`) |
-| row drain | 768 / FILTER_WIDTH | 96.22 cycles (width 8) | run 12, @@RELEASE@@ (bench) |
-| coverage | 90% lines and branches | passes (3 of 3 items) | run 12, @@RELEASE@@ |
-| mutants | 85% of 30, 70% of 20 | passes, three known survivors (doc/plan.rst section 10.2) | run 12, @@RELEASE@@ |
-| die outline | 2,491.68 x 2,725.38 um (goal `die_area_um2`) | 6,790,775 um2 | run 12, @@RELEASE@@ (`goals`) |
-| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | @@CELLS@@ | run 12 (`make utilization`) |
-| utilization | 52% | @@UTIL@@ (standard cells and macros over the core) | run 12 |
-| spare cells | about 1% of standard-cell area, every logic cell within the plan's distance (doc/plan.rst section 11) | @@SPARE_PCT@@; @@SPARE_DIST@@ | run 12 (`make spares`) |
-| global route overflow | none | 0 | run 12, @@RELEASE@@ |
-| detailed route | no violation | @@DRT@@ | run 12 |
-| slew, capacitance, fanout | Liberty limits | met (electrical passes) | run 12, @@RELEASE@@ |
-| insertion delay | at most 3.5 ns | @@INS@@ | run 12 (clock report) |
-| clock skew | 0.6 ns core, 0.8 ns I/O | @@SKEW@@ | run 12 (clock report) |
-| hold buffers | under 8% of cell area | @@HOLDBUF@@ | run 12 |
-| static IR drop | at most 3% | @@IR@@ | run 12, @@RELEASE@@ |
-| power | on the workload | @@POWER@@, typical corner | run 12, @@RELEASE@@ |
-| current density | technology LEF limits | @@CD@@ | run 12 |
-| scan flush | all four chains | @@FLUSH@@ | run 12 |
+| core clock | 137 MHz (7.299 ns) | setup (run 12, to follow) | run 12, (run 12, to follow) |
+| I/O clock | 50 MHz (20 ns) | met within the same figure | run 12, (run 12, to follow) |
+| hold, extracted | 0 | (run 12, to follow) | run 12, (run 12, to follow) |
+| cycles per hit (workload) | at most 4.1 | 4.007 | run 12, (run 12, to follow) (`goals`) |
+| row drain | 768 / FILTER_WIDTH | 96.22 cycles (width 8) | run 12, (run 12, to follow) (bench) |
+| coverage | 90% lines and branches | passes (3 of 3 items) | run 12, (run 12, to follow) |
+| mutants | 85% of 30, 70% of 20 | passes, three known survivors (doc/plan.rst section 10.2) | run 12, (run 12, to follow) |
+| die outline | 2,491.68 x 2,725.38 um (goal `die_area_um2`) | 6,790,775 um2 | run 12, (run 12, to follow) (`goals`) |
+| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | (run 12, to follow) | run 12 (`make utilization`) |
+| utilization | 52% | (run 12, to follow) (standard cells and macros over the core) | run 12 |
+| spare cells | about 1% of standard-cell area, every logic cell within the plan's distance (doc/plan.rst section 11) | (run 12, to follow); (run 12, to follow) | run 12 (`make spares`) |
+| global route overflow | none | 0 | run 12, (run 12, to follow) |
+| detailed route | no violation | (run 12, to follow) | run 12 |
+| slew, capacitance, fanout | Liberty limits | met (electrical passes) | run 12, (run 12, to follow) |
+| insertion delay | at most 3.5 ns | (run 12, to follow) | run 12 (clock report) |
+| clock skew | 0.6 ns core, 0.8 ns I/O | (run 12, to follow) | run 12 (clock report) |
+| hold buffers | under 8% of cell area | (run 12, to follow) | run 12 |
+| static IR drop | at most 3% | (run 12, to follow) | run 12, (run 12, to follow) |
+| power | on the workload | (run 12, to follow), typical corner | run 12, (run 12, to follow) |
+| current density | technology LEF limits | (run 12, to follow) | run 12 |
+| scan flush | all four chains | (run 12, to follow) | run 12 |
 | reset simulation | no control output unknown | pass on the final netlist | run 12 |
-| antennas, kit deck without diode credit | ratio at most 200 | @@ANT@@ (`make antenna-strict`) | run 12 |
-| DRC with density | clean | @@DRC@@ | run 12, @@RELEASE@@ |
-| LVS | clean | @@LVS@@ | run 12, @@RELEASE@@ |
+| antennas, kit deck without diode credit | ratio at most 200 | (run 12, to follow) (`make antenna-strict`) | run 12 |
+| DRC with density | clean | (run 12, to follow) | run 12, (run 12, to follow) |
+| LVS | clean | (run 12, to follow) | run 12, (run 12, to follow) |
 
 ## Status
 
@@ -118,10 +118,10 @@ Open:
 - Spare-cell limits: the 76 endpoints with under 0.7 ns of slow-corner setup slack in release 1.0
   (the bank loop, SRAM inputs, the filter's line assembly) are too tight for a fix in metal that adds
   delay (doc/plan.rst section 11.3); the spare check judges gates and flip-flops and reports the
-  repairs' buffers and delay cells apart (@@CARRIER_NOTE@@).
+  repairs' buffers and delay cells apart ((run 12, to follow)).
 - The tree stage prints over 1,000 warnings "STA-0101 object 'NULL' not found" during branch
   balancing, as in release 1.0; the balance reaches its window, and the cause was not traced.
-@@OPEN_EXTRA@@
+(run 12, to follow)
 
 ## Use
 
