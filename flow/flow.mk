@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) \
          $(FLOW_ARGS)
 
-.PHONY: synth floorplan place check-floorplan check-spares ci-place timing-place picture-place picture-spares
+.PHONY: synth floorplan place check-floorplan check-spares ci-place timing-place picture-place picture-spares picture-route
 
 synth:
 	$(ORFS) synth
@@ -77,6 +77,11 @@ PICTURE_ODB ?= $(FLOW_WORK)/results/ihp-sg13g2/plywood/eco/6_final.odb
 picture-spares:
 	PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE=$(abspath $(FLOW_WORK))/plywood_spares.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/spare_picture.tcl
+
+# Routed chip as the viewer shows it, from the final database
+picture-route:
+	PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE=$(abspath $(FLOW_WORK))/plywood_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_picture.tcl
 
 # Any other ORFS target, for example flow-clean_place or flow-gui_place
 flow-%:
