@@ -25,6 +25,7 @@ did not reach.
    10b  106035d+  signoff  +0.059       0.000        met        +0.024  0         0      52.28%       ``signoff_run10.rst``
    11   f686bc8+  signoff  +0.237       0.000        met        +0.017  0         --     52.34%       ``spares_run11.rst``
    11b  edf56b6   place    --           --           --         --      --        --     51.9%        ``spares_run11.rst``
+   12   f5eccd0+  signoff  +0.092       0.000        met        +0.027  0         0      52.75%       ``signoff_run12.rst``
    ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in
@@ -42,7 +43,9 @@ at 08feb1a), with the release run beside 10b; run 10a's DRC marker is one Metal2
 under 25%. Run 11 is the first flow with the spare cells, from run 10's synthesis and floorplan, with a sign-off
 run of every check but ``lock``, the function checks, DRC and LVS (its slack is that run's); run 11b
 repeated its placement after a fix, and its utilization is the floorplan check's routed estimate.
-Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
+Run 12 is the closing run of release 1.1 (flow to the clock trees at a417f1d, global routing on at
+f5eccd0); it passed sign-off and the release run, but the project's clock report misses core insertion
+and skew, so release 1.1 is not declared. Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
 fill script; it decided nothing and has no record. From run 3 on, the flow times
 ``constraints/flow.sdc`` and stitches the four scan chains; the figures are the same against
 ``constraints/func.sdc``.
