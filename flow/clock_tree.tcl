@@ -139,3 +139,42 @@ proc insert_balance {points cell} {
   }
   return $count
 }
+
+# ----------------------------------------------------------------------------
+# Macro detours
+# ----------------------------------------------------------------------------
+# A wire between two points (database units) is blocked when both of its
+# L-shaped routes cross a macro's interior: it can then only go round the
+# macro's end.
+proc macro_boxes {} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $::macro_boxes
+}
+
+proc macro_segment_blocked {x0 y0 x1 y1} {
+  foreach box [macro_boxes] {
+    lassign $box bx0 by0 bx1 by1
+    if {$y0 == $y1} {
+      if {$y0 > $by0 && $y0 < $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1} {
+        return 1
+      }
+    } elseif {$x0 > $bx0 && $x0 < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc macro_blocked {x0 y0 x1 y1} {
+  set first  [expr {[macro_segment_blocked $x0 $y0 $x1 $y0] || [macro_segment_blocked $x1 $y0 $x1 $y1]}]
+  set second [expr {[macro_segment_blocked $x0 $y0 $x0 $y1] || [macro_segment_blocked $x0 $y1 $x1 $y1]}]
+  return [expr {$first && $second}]
+}

@@ -113,7 +113,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placement.tcl
 # ============================================================================
 # The SRAM clock pins come off their nets before the tree is built and join
 # leaves of the register tree after it, so that they are balanced with the
-# flops. Repair waits for the hook, which reads the SDC again with the tree.
+# flops. The registers in each SRAM channel get a driver of their own at the
+# channel's mouth before the tree is built, and so a tree of their own. Repair waits for the hook, which reads the SDC again with the tree.
 # The Liberty fanout limit of 8 binds the clock tree too.
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_sram_clocks.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

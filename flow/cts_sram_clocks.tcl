@@ -27,3 +27,5 @@ if {[llength $::sram_clock_pins] == 0} {
   utl::error FLW 941 "No SRAM clock pin found"
 }
 utl::info FLW 942 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock nets"
+
+source [file join [file dirname [info script]] cts_channel_trees.tcl]

@@ -122,6 +122,20 @@ proc load_count {net} {
   return $count
 }
 
+# The buffer that drives a net, if it is a buffer
+proc parent_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal 0]} {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "CORE" && [string match *buf* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+set near_leaf 150.0
 set sram_groups [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm net_name clock
@@ -146,19 +160,51 @@ dict for {key iterms} $sram_groups {
   set pin_x [expr {$sum_x / [llength $iterms]}]
   set pin_y [expr {$sum_y / [llength $iterms]}]
 
+  # The copy stands just outside the macro edge that carries the pins
+  set macro [[lindex $iterms 0] getInst]
+  set clearance [expr {25 * $dbu}]
+  if {$pin_y - [[$macro getBBox] yMin] < [[$macro getBBox] yMax] - $pin_y} {
+    set copy_y [expr {[[$macro getBBox] yMin] - $clearance}]
+  } else {
+    set copy_y [expr {[[$macro getBBox] yMax] + $clearance}]
+  }
+
+  # Leaves that a straight route to the copy's place can reach come first:
+  # one across a macro would reach it only round the macro's end.
   set ranked {}
   foreach leaf [dict get $leaf_buffers $clock] {
     set box [$leaf getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    lappend ranked [list [macro_blocked $x $y $pin_x $copy_y] $distance $leaf]
   }
+  # The copy joins the parent net of a leaf near its place, unblocked, with
+  # room; else the net one level up of such a leaf, where the copy comes one
+  # buffer early and branch balancing below lifts it; else the parent net of
+  # the nearest leaf with room.
+  set ranked [lsort -integer -index 0 [lsort -real -index 1 $ranked]]
   set chosen ""
-  foreach candidate [lsort -real -index 0 $ranked] {
-    lassign $candidate distance leaf
-    set parent [[signal_pin $leaf 1] getNet]
-    if {[load_count $parent] < $max_fanout} {
-      set chosen $leaf
+  foreach level {parent upper any} {
+    foreach candidate $ranked {
+      lassign $candidate blocked distance leaf
+      if {$level ne "any" && ($blocked || $distance > $near_leaf * $dbu)} {
+        continue
+      }
+      set parent [[signal_pin $leaf 1] getNet]
+      if {$level eq "upper"} {
+        set upper [parent_buffer $parent]
+        if {$upper eq ""} {
+          continue
+        }
+        set parent [[signal_pin $upper 1] getNet]
+      }
+      if {[load_count $parent] < $max_fanout} {
+        set chosen $leaf
+        break
+      }
+    }
+    if {$chosen ne ""} {
       break
     }
   }
@@ -166,7 +212,6 @@ dict for {key iterms} $sram_groups {
     utl::error FLW 944 "No leaf buffer of $clock has a parent with room for $sram"
   }
 
-  # The copy stands just outside the macro edge that carries the pins
   set copy [odb::dbInst_create $block [$chosen getMaster] "clkbuf_sram_[incr copy_count]"]
   set net  [odb::dbNet_create $block "clknet_sram_$copy_count"]
   $net setSigType CLOCK
@@ -175,17 +220,12 @@ dict for {key iterms} $sram_groups {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  set macro [[lindex $iterms 0] getInst]
-  set clearance [expr {25 * $dbu}]
-  if {$pin_y - [[$macro getBBox] yMin] < [[$macro getBBox] yMax] - $pin_y} {
-    set copy_y [expr {[[$macro getBBox] yMin] - $clearance}]
-  } else {
-    set copy_y [expr {[[$macro getBBox] yMax] + $clearance}]
-  }
   $copy setLocation $pin_x $copy_y
   $copy setPlacementStatus PLACED
-  utl::info FLW 945 [format "%-50s %-8s copy of %-34s %6.1f um from the pins" \
-    $sram $clock [$chosen getName] [expr {$distance / double($dbu)}]]
+  utl::info FLW 945 [format "%-50s %-8s copy of %-34s %6.1f um from the pins%s%s" \
+    $sram $clock [$chosen getName] [expr {$distance / double($dbu)}] \
+    [expr {$parent eq [[signal_pin $chosen 1] getNet] ? "" : ", one level up"}] \
+    [expr {$blocked ? ", round a macro" : ""}]]
 }
 estimate_parasitics -placement
 
