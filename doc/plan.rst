@@ -299,10 +299,26 @@ it unchanged.
 The core tree starts at the mid-south pad. A trunk buffer just inside the core edge drives a 1.2 mm
 trunk up the spine to one tap buffer near the centre of the sinks, and both trees that the builder
 makes (one for the registers and one for the 33 clock gates) start at that tap, so the trunk is
-common to every sink. Below the tap the register tree reaches the four channels, the filter and
-centroid and the FIFOs' core-side ports, and each gated branch has a tree of its own below its gate.
-The ten SRAM clock pins are taken off the tree before it is built and hung on copies of the nearest
-leaf buffers, so that they are balanced with the flip-flops, with no intended offset. The I/O tree has
+common to every sink. Below the tap the register tree reaches the spine, the filter and centroid in
+the south and the FIFOs' core-side ports; the registers of each SRAM channel have a tree of their
+own, and each gated branch has a tree of its own below its gate.
+
+The SRAM columns stand flush with the core's west and east edges, so each channel between two stacked
+SRAMs is open only at its spine end, and the tree builder places its branch points as if the core
+were empty. Left to itself, on the placement of run 12 of the run table, it fed the registers at the
+far end of the west channels from buffers in the south logic, about 1.1 mm round the SRAM ends: those
+registers came 0.6 ns after the rest, and balancing the tree up to them broke the insertion and skew
+limits below. So, before the tree is built, the registers of each channel that holds at least eight
+get a driver of their own at the channel's mouth: six channels, the four bank channels and the two
+FIFO channels (the 22 um gaps between the other bank pairs hold none). The builder then makes a tree
+inside each channel, and reaches its driver from the spine as it reaches a clock gate.
+
+The ten SRAM clock pins are taken off the tree before it is built and hung on copies of leaf buffers,
+so that they are balanced with the flip-flops, with no intended offset. A copy is driven from the
+parent net of the nearest leaf within 150 um that a route reaches without crossing a macro; where
+that net already has eight loads, from the net one level up, so that the copy comes one buffer early
+and the balancing below lifts it; only where neither exists from the nearest leaf's parent net with
+room. The I/O tree has
 the same trunk and tap from the mid-north pad to the FIFOs' I/O-side ports and the two port-register
 clusters.
 
