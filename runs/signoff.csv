@@ -3,16 +3,16 @@ plywood,bench_cycles_per_hit,4.007
 plywood,bench_drain_cycles,96.22
 plywood,bench_hit_fifo_words,261
 plywood,bench_peaks_per_hit,0.243
-plywood,cell_area_um2,900060
+plywood,cell_area_um2,875040
 plywood,core_area_um2,3.53117e+06
 plywood,die_area_um2,6.79077e+06
 plywood,excepted_endpoints,168
 plywood,exceptions,12
-plywood,hold_slack_ns,0.027226
+plywood,hold_slack_ns,0.026281
 plywood,max_delays_ns,7
 plywood,period_ns,7.299
-plywood,power_mw,92.9735
-plywood,setup_slack_ns,0.092096
+plywood,power_mw,88.0738
+plywood,setup_slack_ns,0.06207
 plywood,synth_cells,32097
 plywood,timed_endpoints,41995
-plywood,wire_length_um,3.00192e+06
+plywood,wire_length_um,2.92669e+06
