@@ -5,7 +5,8 @@ PLYWOOD-BDD Design Review
 The plan was reviewed against the requirements alone, by working concrete cases through it: ordinary
 operation, limits and mode changes, and budgets. A second review of the plan added R12 to R14, and
 R15 was found during implementation. C1 came from a review of the constraints after run 9, and S1 to
-S5 from a review of the spare-cell plan for release 1.1 (PLYWOOD-BDD Design Plan, section 11). Each
+S5 from a review of the spare-cell plan for release 1.1 (PLYWOOD-BDD Design Plan, section 11); S6
+was found on the first closing run of release 1.1 (run 12 of the run table). Each
 finding is listed below with its failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Testbench runs are named by their plusargs, and the bank models are
 described in PLYWOOD-BDD Bank Models.
@@ -97,4 +98,10 @@ described in PLYWOOD-BDD Bank Models.
    S5     About 18 tied inputs a group on one tie cell a      serious   At most eight loads on each spare tie, all of its   spare check (``ties.loads``), sign-off's
           level exceed the library's fanout limit of 8,                 own group.                                          fanout check
           which sign-off holds on every net.
+   S6     Registers at the far end of a west SRAM channel     serious   Before the tree is built, the registers of each     project clock report on run 13: core
+          are clocked from tree buffers in the south logic,             channel get a driver of their own at the channel's  insertion 2.859 ns and skew 0.454 ns at
+          about 1.1 mm round the SRAM ends, 0.6 ns after the            mouth, so each channel has its own tree; SRAM       the slow corner, 1.248 ns and 0.217 ns at
+          rest; balancing lifts every other branch to them,             clock copies take a nearby leaf that a route        the fast corner; raw tree spread 1.927 to
+          and core insertion (3.564 ns) and skew (0.685 ns)             reaches without crossing a macro (PLYWOOD-BDD       2.763 ns, 156 balance buffers
+          miss their limits (run 12).                                   Design Plan, section 8).
    =====  ==================================================  ========  ==================================================  ==========================================

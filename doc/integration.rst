@@ -65,17 +65,17 @@ pairs are distributed over the sides as follows.
 
 The core grid is fed only from the five core pairs on the north and south sides. The static drop
 budget is 3% of each rail (36 mV on ``VDD``) at an estimated 150 mW. Sign-off measures the chip on
-the testbench's sustained workload at the typical corner, as below (run 10).
+the testbench's sustained workload at the typical corner, as below (run 13, release 1.1).
 
 .. table:: Power and static drop on the workload
 
    ============================  =========================================================
-   Figure                        Run 10
+   Figure                        Run 13
    ============================  =========================================================
-   power                         90.5 mW: clock 21.0, SRAMs 27.2, pads 5.8, leakage 0.014
-   static drop, ``VDD``          5.9 mV (0.49%)
-   static drop, ``VSS``          6.3 mV (0.52%)
-   current density               no segment over the technology's DC limit, Metal1 at 28.6%
+   power                         88.1 mW: clock 18.5, SRAMs 27.2, pads 5.8, leakage 0.014
+   static drop, ``VDD``          5.6 mV (0.47%)
+   static drop, ``VSS``          5.1 mV (0.42%)
+   current density               no segment over the technology's DC limit, Metal1 at 21.7%
    ============================  =========================================================
 
 3 Clocks
@@ -101,7 +101,8 @@ Both clocks are taken as 50% duty cycle. Sign-off adds an on-chip variation of 5
 every cell and net.
 
 Each tree runs from its pad through a trunk buffer at the core edge to one tap near the centre of
-its sinks. The measured insertion and skew are given below (run 10, project clock report on
+its sinks; in the core tree each SRAM channel's registers have a tree of their own below a driver at
+the channel's mouth. The measured insertion and skew are given below (run 13, project clock report on
 sign-off's extraction). Insertion is the latest late arrival at a sink from the clock pad, the pad
 cell included. Skew is the latest late arrival less the earliest early arrival in the domain, SRAM
 clock pins included, with 5% derates and the common path credited. The arrival at every SRAM clock
@@ -113,11 +114,11 @@ pin and each flop group is in the ``clock_report.txt`` view (section 7).
    Clock         Insertion    Insertion    Skew         Skew         Limits
                  slow (ns)    fast (ns)    slow (ns)    fast (ns)
    ============  ===========  ===========  ===========  ===========  ==============
-   ``core_clk``  3.019        1.324        0.543        0.258        3.5 ns, 0.6 ns
-   ``io_clk``    1.412        0.596        0.226        0.090        3.5 ns, 0.8 ns
+   ``core_clk``  2.859        1.248        0.454        0.217        3.5 ns, 0.6 ns
+   ``io_clk``    1.593        0.673        0.179        0.075        3.5 ns, 0.8 ns
    ============  ===========  ===========  ===========  ===========  ==============
 
-The outputs on ``io_clk`` change between 2.03 ns (fast corner) and 7.21 ns (slow corner) after the
+The outputs on ``io_clk`` change between 2.11 ns (fast corner) and 7.40 ns (slow corner) after the
 rising clock edge at the pad, into 10 pF (section 7.3). The aggregation FPGA sees the four chips of a
 camera within this band on one board clock.
 
@@ -182,7 +183,7 @@ and ``scan_en`` are high and both clocks run at up to 25 MHz. With ``test_mode``
 flip-flop sees ``rst_n`` directly and every clock gate is open. ``rst_n`` must be high from before
 the first shift edge to after the last and never changes while ``scan_en`` is high. Its release is
 not timed against either clock, so in test mode it must be released while both clocks are stopped.
-The chains are listed below with their lengths in the routed netlist of release 1.1 (run 12), whose
+The chains are listed below with their lengths in the routed netlist of release 1.1 (run 13), whose
 chains hold the 47 spare flip-flops of PLYWOOD-BDD Design Plan, section 11, with the others. Release
 1.0 had 2,641, 2,640, 2,640 and 227.
 
@@ -250,8 +251,8 @@ The hand-off views are built by ``make views`` from the signed-off database of t
 (``6_final.odb`` and its ``plywood.gds`` with seal ring and fill) into ``build/views``. Every view
 comes from that one database, so the folder is emptied and built anew on each call. The parasitics
 are copies of sign-off's own extraction, and the clock report is the one that
-``scripts/clock_report.py`` wrote for the same database. The figures below are from the run 10
-database.
+``scripts/clock_report.py`` wrote for the same database. The figures below are from the run 13
+database, except where a table names another run.
 
 7.1 Views
 ---------
@@ -310,8 +311,8 @@ removed from the two clock ports for the models, because it would otherwise ente
 insertion and every arc behind it, on top of the integrator's own clock driver. On run 9b's database
 it added 0.24 to 0.36 ns to the model's clock tree paths at the slow corner.
 
-Reading the netlist, SPEF and SDC views in sta reproduces sign-off's timing of run 10, as listed
-below.
+Reading the netlist, SPEF and SDC views of release 1.1 in sta reproduces sign-off's timing of run 13
+(setup +0.062 ns, hold +0.026 ns), as listed below.
 
 .. table:: Worst slack read back from the views (ns)
 
@@ -319,9 +320,9 @@ below.
    Corner               ``func``    ``func``    ``shift``   ``shift``
                         setup       hold        setup       hold
    ===================  ==========  ==========  ==========  ==========
-   ``slow_1p08V_125C``  0.059       0.082       3.068       0.082
-   ``typ_1p20V_25C``    2.784       0.058       5.769       0.058
-   ``fast_1p32V_m40C``  4.413       0.024       6.182       0.024
+   ``slow_1p08V_125C``  0.062       0.179       3.185       0.179
+   ``typ_1p20V_25C``    2.884       0.090       5.766       0.090
+   ``fast_1p32V_m40C``  4.375       0.026       6.245       0.026
    ===================  ==========  ==========  ==========  ==========
 
 7.2 Pad list
@@ -336,7 +337,7 @@ for the hold time, and an output is valid by the valid time and does not change 
 time. ``rst_n`` carries only the bound on its paths inside the chip, and a static pin is held by case
 analysis.
 
-.. generated by make views (flow/views/pad_list.py) from commit 08feb1a, database build/flow/results/ihp-sg13g2/plywood/eco/6_final.odb (run 10b)
+.. generated by make views (flow/views/pad_list.py) from commit 11791c5, database build/flow/results/ihp-sg13g2/plywood/eco/6_final.odb (run 13)
 
 .. table:: Pads
 
@@ -428,21 +429,21 @@ rising ``io_clk`` edge at the input of the clock pad cell, so the board driver o
 (0.30 ns late at slow, 0.09 ns early at fast) is not included. Each output is timed into its 10 pF
 load.
 
-.. generated by make views (flow/views/clock_to_out.py) from commit 08feb1a, database build/flow/results/ihp-sg13g2/plywood/eco/6_final.odb (run 10b)
+.. generated by make views (flow/views/clock_to_out.py) from commit 11791c5, database build/flow/results/ihp-sg13g2/plywood/eco/6_final.odb (run 13)
 
 .. table:: Clock-to-out from the io_clk pad
 
    ===================  ===============  ==================
    Ports                Fast least (ns)  Slow greatest (ns)
    ===================  ===============  ==================
-   ``peak_data[15:0]``  2.032            7.214
-   ``peak_valid``       2.053            6.183
-   ``hit_ready``        2.146            6.725
-   ``status``           2.107            6.383
-   band                 2.032            7.214
+   ``peak_data[15:0]``  2.112            7.396
+   ``peak_valid``       2.138            6.396
+   ``hit_ready``        2.226            6.935
+   ``status``           2.197            6.618
+   band                 2.112            7.396
    ===================  ===============  ==================
 
-The band runs from 2.032 to 7.214 ns, 5.182 ns wide. ``clock_to_out.txt`` lists each port with its
+The band runs from 2.112 to 7.396 ns, 5.284 ns wide. ``clock_to_out.txt`` lists each port with its
 launching register.
 
 7.4 Spare cells
@@ -460,7 +461,8 @@ section 5, ``core_clk`` ones in chains 0 to 2 and ``io_clk`` ones in chain 3.
 8 Sign-off state
 ================
 
-Release 1.0 is signed off. ``make signoff`` from a clean clone (run 10b) ended ``SIGNOFF PASS``,
+Release 1.1 is signed off. ``make signoff`` from a clean clone (run 13) ended ``SIGNOFF PASS``,
 every project script passed, and ``signoff run --release`` on the same build ended ``SIGNOFF PASS``
-(PLYWOOD-BDD Runs, run 10). Sign-off reads the SRAMs, pads and bond pads as black boxes in DRC and
-LVS, as the kit ships them, and the release run leaves the kit's extra DRC rules out at this size.
+with its record matching (PLYWOOD-BDD Runs, run 13). Release 1.0 was signed off the same way (run
+10b). Sign-off reads the SRAMs, pads and bond pads as black boxes in DRC and LVS, as the kit ships
+them, and the release run leaves the kit's extra DRC rules out at this size.

@@ -26,6 +26,8 @@ did not reach.
    11   f686bc8+  signoff  +0.237       0.000        met        +0.017  0         --     52.34%       ``spares_run11.rst``
    11b  edf56b6   place    --           --           --         --      --        --     51.9%        ``spares_run11.rst``
    12   f5eccd0+  signoff  +0.092       0.000        met        +0.027  0         0      52.75%       ``signoff_run12.rst``
+   13a  b7a1f31   route    +0.062       0.000        --         +0.026  0         0      --           ``signoff_run13.rst``
+   13   b7a1f31   signoff  +0.062       0.000        met        +0.026  0         0      52.04%       ``signoff_run13.rst``
    ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in
@@ -45,7 +47,9 @@ run of every check but ``lock``, the function checks, DRC and LVS (its slack is 
 repeated its placement after a fix, and its utilization is the floorplan check's routed estimate.
 Run 12 is the closing run of release 1.1 (flow to the clock trees at a417f1d, global routing on at
 f5eccd0); it passed sign-off and the release run, but the project's clock report misses core insertion
-and skew, so release 1.1 is not declared. Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
+and skew, so release 1.1 is not declared. Run 13 is the closing run of release 1.1 at b7a1f31, with a
+clock tree of its own in each SRAM channel; run 13a tried that change first, from run 12's placement
+to the post-route ECO (its slack and hold are the ECO's own extraction). Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
 fill script; it decided nothing and has no record. From run 3 on, the flow times
 ``constraints/flow.sdc`` and stitches the four scan chains; the figures are the same against
 ``constraints/func.sdc``.
