@@ -212,9 +212,11 @@ The register map is given below. Addresses not listed are unmapped.
    0x43         CONTROL          W     0x00     0 FRAME_CLEAR: writing 1 sets the frame
                                                 number to zero; reads as zero
    0x44         STATUS           RW1C  0x00     0 ORDER, 1 ADDRESS (sticky flags, section 5.1);
-                                                7:2 read as zero
+                                                2 LATE in revision 2 (section 5.2);
+                                                7:2 read as zero in revision 1, 7:3 in revision 2
    0x48         IDENTIFICATION   R     0xBD     chip identification
-   0x49         REVISION         R     0x01     design revision
+   0x49         REVISION         R     0x01     design revision: 0x01 for release 1.1,
+                                                0x02 for revision 2 (release 1.2)
    ===========  ===============  ====  =======  ==================================================
 
 After reset the threshold is 32767, so no peak is reported until a lower threshold is written.
@@ -230,6 +232,22 @@ and sets no flag. Writing 1 to a STATUS bit clears that flag.
 ``status`` is high while either flag is set. The flags cross into the I/O domain through a
 synchronizer, so ``status`` shows a change at most four ``io_clk`` cycles after the read-back record
 of a later STATUS read has been sent. ``status`` is low while either domain is in reset.
+
+5.2 Late configuration flag (revision 2)
+----------------------------------------
+
+Revision 2 adds a warning flag, LATE, in STATUS bit 2. Revision 1 has no such bit and reads it as zero.
+
+LATE is set when a configuration write to TEMPLATE (0x00 to 0x30), ROWS, THRESHOLD_LOW or
+THRESHOLD_HIGH is processed while a frame is open. A frame is open from its first accepted hit until
+its end-of-frame word, so a write processed after the first hit and before the end-of-frame word sets
+the flag. Such a write still takes effect from the next frame only, as section 5 describes. Writes
+before a frame's first hit, after its end-of-frame word or to CONTROL or STATUS leave LATE as it is,
+and an empty frame never opens.
+
+LATE is sticky. Writing 1 to STATUS bit 2 clears it, writing 0 keeps it, and reset clears it. A STATUS
+write that clears LATE is not itself a late write. LATE is a warning, not an error, so it does not
+drive ``status``, and ORDER and ADDRESS behave exactly as in revision 1.
 
 6 Reset
 =======
