@@ -6,7 +6,9 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 operation, limits and mode changes, and budgets. A second review of the plan added R12 to R14, and
 R15 was found during implementation. C1 came from a review of the constraints after run 9, and S1 to
 S5 from a review of the spare-cell plan for release 1.1 (PLYWOOD-BDD Design Plan, section 11); S6
-was found on the first closing run of release 1.1 (run 12 of the run table). Each
+was found on the first closing run of release 1.1 (run 12 of the run table). E1 to E4 came from a
+review of the plan for revision 2, the metal-only change on release 1.1 (PLYWOOD-BDD Design Plan,
+section 12). Each
 finding is listed below with its failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Testbench runs are named by their plusargs, and the bank models are
 described in PLYWOOD-BDD Bank Models.
@@ -104,4 +106,25 @@ described in PLYWOOD-BDD Bank Models.
           rest; balancing lifts every other branch to them,             clock copies take a nearby leaf that a route        the fast corner; raw tree spread 1.927 to
           and core insertion (3.564 ns) and skew (0.685 ns)             reaches without crossing a macro (PLYWOOD-BDD       2.763 ns, 156 balance buffers
           miss their limits (run 12).                                   Design Plan, section 8).
+   E1     A read of REVISION or STATUS reaches the payload    serious   The ECO moves the D pins of the first payload       sign-off's equiv against the patched
+          register through existing gates, so an ECO that               register's bits 2:0 onto spare outputs (a mux, an   synthesis, the revision 2 bench
+          moves only spare pins still reads 0x01 and never              XNOR and an AND) and lists each moved pin; the      (``+test=late``) on the ECO netlist in
+          shows LATE. Moving the LATE spare flop's Q to a               LATE flop keeps its Q net, which feeds the next     gatesim, structure and the scan flush
+          new net leaves the next flop's scan input                     flop's scan input, and that net only gains loads.
+          undriven.
+   E2     The ECO's start is release 1.1 as make rebuilds     serious   A committed digest of release 1.1 (instance places  the digest comparison at the start of
+          it. Were that rebuild to differ from run 13 in a              and every GDS layer of run 13) is compared with     the ECO stage; it fails on a moved
+          held layer, [frozen] would still pass and the new             the start before any edit, and the ECO stops on a   instance and on an added TopMetal1 box
+          metal masks would not fit the base masks made                 difference in the instance places or a held layer.
+          from run 13.
+   E3     A new branch of 260 um on Metal3 to a drive-1       serious   New loads take spares within about 200 um of the    ``check_antennas`` and the stricter
+          gate input of a logic group, which holds no                   net they tap; the router lands each branch on the   antenna deck in the ECO stage, and
+          diode, breaks the antenna ratio, and the ECO may              nearest piece of the old wire; both antenna         sign-off's antenna check
+          not add one.                                                  checks run on the ECO's result and fail on any
+                                                                        violation.
+   E4     Rerouting each tapped net whole, as a stock         serious   Every existing wire is kept. The new wiring is      [frozen] with its held layers and the
+          incremental ECO does, rewires all its old loads,              routed in a copy of the database in which every     ``nets_rerouted`` goal, and sign-off
+          can move a Metal5 segment that [frozen] holds, and            other wire is a fixed shape, and only the new       timing at the fast corner
+          changes hold on old paths with +0.026 ns of fast-             wiring is spliced into the start. A net that loses
+          corner margin and no repair allowed.                          a pin is trimmed back on Metal1 to Metal4 only.
    =====  ==================================================  ========  ==================================================  ==========================================

@@ -580,3 +580,184 @@ a flip-flop off its planned domain, its domain's reset or ``scan_en``, or outsid
 spares over 1.2% of the standard-cell area. ``make check-spares-fault`` removes one group of the
 ``bank0_1`` channel and moves one ``core_clk`` spare flip-flop onto an ``io_clk`` leaf in a copy of the
 final database, and passes only when the check fails on both.
+
+12 Revision 2
+=============
+
+Revision 2 adds the LATE flag in STATUS bit 2 and reads REVISION as 0x02 (PLYWOOD-BDD Interface
+Specification, section 5.2). It is made in metal and vias only, on release 1.1's final database, with
+16 of its spare cells, and is released as 1.2. Release 1.1's RTL, bench, model, constraints and flow
+scripts do not change, so make still rebuilds release 1.1 exactly.
+
+12.1 Patch and reference
+------------------------
+
+``eco/revision2.patch`` changes the RTL, the reference model and the bench. ``make rev2-source``
+applies it to a copy in ``build/rev2`` and writes the copy's vectors from its model, and
+``make rev2-synth`` synthesizes the copy with the unchanged synthesis settings into the ``rev2``
+variant. That netlist is the reference for equivalence. In the RTL, ``config_registers`` gains
+``flag_late_q``, set by ``write_enable && frame_open`` with a write to TEMPLATE, ROWS or either
+threshold byte and cleared by a STATUS write with bit 2 set, and ``row_sequencer`` brings its
+``frame_open_q`` out as ``frame_open``.
+
+12.2 Gate-level change
+----------------------
+
+No tool computes a functional patch, so the change was derived by hand at the fan-in of the changed
+registers, from nets of release 1.1's final netlist whose function was identified by simulating that
+netlist on words biased towards the decoded addresses. The terms are these, with ``fo`` the open-frame
+register and the write enables those of the existing registers:
+
+- set: ``fo & (write_template | write_rows | write_low | write_high)``
+- clear: ``write & select_status & write_data[2]``
+- LATE next state: ``set | (LATE & ~clear)``
+- payload bit 2: ``read & select_status ? LATE : bit 2 as before``
+- payload bits 1:0: ``bits 1:0 as before XOR read & select_revision``, which gives 0x02 where release
+  1.1 gives 0x01, since bit 1 is 0 and bit 0 is 1 for a REVISION read
+
+The nets tapped in release 1.1's netlist are given below with their drivers. The ECO stops if any of
+them has another driver in its start.
+
+.. table:: Nets tapped
+
+   =====================  ===================================================  ====================
+   Function               Net                                                  Driver
+   =====================  ===================================================  ====================
+   write_template         ``u_core.u_accumulator.u_config.u_gate_programmed``  ``_36219_/Y``
+                          ``.enable``
+   write_rows (inverted)  ``_20558_``                                          ``_40882_/Y``
+   write_low (inverted)   ``_20547_``                                          ``_40863_/Y``
+   write_high (inverted)  ``_20538_``                                          ``_40848_/Y``
+   fo                     ``u_core.u_accumulator.u_sequencer.frame_open_q``    the register's Q
+   write (inverted)       ``_16279_``                                          ``_36216_/Y``
+   select_status          ``_09049_``                                          ``_28153_/Y``
+   select_status, inv.    ``_21725_``                                          ``_42462_/Y``
+   write_data[2]          ``u_core.u_accumulator.config_write_data[2]``        word slice Q
+   read                   ``_02446_``                                          ``_44398_/Y``
+   address[7:4] != 4      ``_08701_``                                          ``_27799_/Y``
+   address[3:0] != 9      ``_08640_``                                          ``_27738_/Y``
+   payload bits 0 to 2    ``u_core.u_accumulator.u_sequencer.tag_payload[k]``  ``_28262_``,
+                                                                               ``_28208_``, ``_28150_``
+   LATE                   ``spare_south_g19_sdfcore_0_q``                      the spare flop's Q
+   =====================  ===================================================  ====================
+
+The spares used lie in three logic groups of the south region, within about 200 um of the nets they
+tap. Each is listed below with its inputs. A22OI inputs A1 and A2 stay tied, which makes it a NAND of
+B1 and B2, and O21AI with A1 and A2 joined is a NAND of A1 and B1.
+
+.. table:: Spares used
+
+   ===================  ======  ========  =======================================  ====================
+   Spare                Kind    Group     Inputs                                   Output net
+   ===================  ======  ========  =======================================  ====================
+   ``nand2_0``          nand2   south_g19 write_rows, write_low (both inverted)    ``eco_write_rows_low``
+   ``inv_0``            inv     south_g19 ``eco_write_rows_low``                   ``eco_write_rows_low_n``
+   ``nand2_1``          nand2   south_g19 ``eco_write_rows_low_n``, write_high     ``eco_write_registers``
+                                          (inverted)
+   ``o21ai_0``          o21ai   south_g19 A1 write_template, A2                    ``eco_late_set_n``
+                                          ``eco_write_registers``, B1 fo
+   ``nor2_0``           nor2    south_g19 write (inverted), select_status          ``eco_write_status``
+                                          (inverted)
+   ``sdfcore_0``        sdfcore south_g19 D ``eco_late_next``; clock, reset, scan  ``spare_south_g19_``
+                                          enable and scan input as before          ``sdfcore_0_q`` (LATE)
+   ``nand2_0``          nand2   south_g7  ``eco_write_status``, write_data[2]      ``eco_late_clear_n``
+   ``nand2_1``          nand2   south_g7  LATE, ``eco_late_clear_n``               ``eco_late_keep_n``
+   ``o21ai_0``          o21ai   south_g7  A1 and A2 ``eco_late_set_n``, B1         ``eco_late_next``
+                                          ``eco_late_keep_n``
+   ``nor2_0``           nor2    south_g1  address[7:4] != 4, address[3:0] != 9     ``eco_select_revision``
+   ``nand2_0``          nand2   south_g1  ``eco_select_revision``, read            ``eco_read_revision_n``
+   ``xnor2_0``          xnor2   south_g1  payload bit 1, ``eco_read_revision_n``   ``eco_payload_1``
+   ``nand2_1``          nand2   south_g1  payload bit 0, ``eco_read_revision_n``   ``eco_payload_0_n``
+   ``inv_0``            inv     south_g1  ``eco_payload_0_n``                      ``eco_payload_0``
+   ``a22oi_0``          a22oi   south_g1  B1 read, B2 select_status                ``eco_read_status_n``
+   ``mux2_0``           mux2    south_g1  A0 LATE, A1 payload bit 2, S             ``eco_payload_2``
+                                          ``eco_read_status_n``
+   ===================  ======  ========  =======================================  ====================
+
+Every spare input used leaves its tie net. The nets that lose pins are the ties ``tie_0`` and
+``tie_2`` of groups ``south_g19`` and ``south_g7``, ``tie_0``, ``tie_1`` and ``tie_2`` of
+``south_g1``, and the three payload nets. Three pins of existing cells move, the D pins of
+``u_core.u_accumulator.u_sequencer.tag_payload_q[k]$_DFF_PN0_`` for k = 0, 1 and 2, onto
+``eco_payload_0``, ``eco_payload_1`` and ``eco_payload_2``. No other pin of an existing cell changes.
+The LATE flop's Q net keeps its load, the scan input of
+``u_core.u_accumulator.u_sequencer.drain_request_banks[3]$_DFF_PN0_``, and only gains the two LATE
+loads. Since the flop was already in chain and tree, no clock net and no chain changes.
+
+12.3 Timing
+-----------
+
+No cell is added, removed, moved or resized, so setup and hold must hold with the spares chosen.
+The slack of each changed path is given below, from a placement estimate of every wire
+(``eco/revision2_timing.tcl``) on release 1.1's final database and on the edited one before routing.
+Setup is at the slow corner and hold at the fast corner, in ns, in functional mode.
+
+.. table:: Changed paths before routing
+
+   ==================================================  ==============  ==============
+   Endpoint or tapped net                              Release 1.1     Revision 2
+   ==================================================  ==============  ==============
+   payload bit 0 register, setup / hold                1.843 / 0.332   1.712 / 0.406
+   payload bit 1 register                              1.781 / 0.426   1.275 / 0.539
+   payload bit 2 register                              1.607 / 0.416   1.319 / 0.442
+   LATE flop                                           (tied)          2.016 / 0.320
+   through write_template                              3.176 / 0.719   2.754 / 0.775
+   through write_rows, write_low, write_high           2.714 / 0.482   2.016 / 0.562
+   through fo                                          3.189 / 0.197   2.919 / 0.207
+   through write (inverted)                            1.955 / 0.448   1.876 / 0.471
+   through select_status, both polarities              2.853 / 0.749   2.260 / 0.814
+   through write_data[2]                               4.055 / 0.218   3.872 / 0.267
+   through read                                        1.488 / 0.477   1.294 / 0.537
+   through the address decodes                         2.060 / 0.504   1.701 / 0.558
+   through LATE                                        6.377 / 0.163   5.329 / 0.317
+   ==================================================  ==============  ==============
+
+Every changed path keeps over 1.2 ns of setup and 0.16 ns of hold, so no delay cell is needed. The
+routed figures are sign-off's (run 14 of the run table).
+
+12.4 Wiring
+-----------
+
+Existing wires stay, tapped nets included. ``eco/revision2.py`` routes only the new wiring:
+
+1. ``edit`` connects the spares and moved pins on the start database. A net that lost a pin is routed
+   again whole if it lies on the changed layers only (the five ties without a Metal5 jumper and
+   payload bit 1), or else trimmed: of its wiring on Metal1 to Metal4, every piece is dropped that its
+   remaining pins do not need, and metal that lands a held via stays with its patch.
+2. ``route`` works on a copy read from DEF. Every net but the ones to route becomes fixed shapes. The
+   new loads of each tapped net move onto a branch net, whose pin is the old wire inside a window of
+   0.4 um round the three pieces of Metal2 to Metal4 nearest to the loads. The old wire outside the
+   windows is held, so the branch lands on the old wire and no other net can pass there. Global and
+   detailed routing then run on Metal2 to Metal4 and must end with no violation.
+3. ``splice`` copies the routed wiring into the edited database: each branch is appended to its
+   tapped net's wire and each new or rerouted net gets its own.
+
+The planned length of a branch is the distance from its loads to the nearest old wire: 10 to 34 um
+for fo and write, 97 to 184 um for most, and 203 um for write_rows. LATE has two branches, about
+144 um from its own short net to south_g7 and about 330 um on to the mux in south_g1, and the
+payload bit 1 net, routed again whole, runs about 140 um. New gates sit at drive 1 in logic groups
+with no diode, so the ECO stage runs ``check_antennas`` and the stricter antenna deck and fails on any
+violation.
+
+12.5 Masks
+----------
+
+The tapped nets use Metal2 to Metal5 and Via1 to Via4 in release 1.1; write_template and payload bits
+0 and 2 run on Metal5. The change touches Metal1 (the via landings on pins), Via1, Metal2, Via2,
+Metal3, Via3 and Metal4. Every other layer is held, with its fill: the base layers, Via4, Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2, the seal ring and the pads. The ECO stage first compares
+its start with ``eco/release_1.1.digest``, the instance places and every GDS layer of run 13
+(written by ``eco/release_digest.py``), and stops on a difference in the places or a held layer.
+``eco/finish_gds_eco.py`` then takes the seal ring and all fill from release 1.1's finished GDS and
+drops, on the changed metals only, each fill shape within the layer's fill spacing of the new wiring.
+It refuses a routed stream that differs from release 1.1's on a held layer.
+
+12.6 Sign-off
+-------------
+
+``signoff/plywood_eco.toml`` includes the same locked limits and the settings that both
+configurations share. Its [frozen] table starts from release 1.1's final database, keeps base layers,
+placement, clock tree, ports, pins, pin order and outline, and holds Via4 to TopMetal2. Its goals are
+no cell added, removed, moved or resized and at most 40 nets rerouted, against the 36 nets that the
+plan routes or extends (15 new, 6 rerouted, 15 tapped). Equivalence compares with the patched
+synthesis and the RTL check with the patched copy. ``make signoff`` builds release 1.1, then the
+revision 2 ECO, and runs both configurations, the project scripts and the views on each.
