@@ -18,6 +18,7 @@ include scripts/scripts.mk
 include flow/eco.mk
 include flow/gds.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,101 @@
+# ============================================================================
+# eco.mk    Revision 2: metal-only ECO on release 1.1
+# ============================================================================
+
+REV2_DIR     = $(BUILD)/rev2
+REV2_WORK    = $(REV2_DIR)/eco
+REV2_RESULT  = $(FLOW_WORK)/results/ihp-sg13g2/plywood/rev2
+REV2_START   = $(FLOW_ECO_RESULT)
+REV2_THREADS ?= 8
+REV2_OUT     ?= $(BUILD)/signoff/plywood-rev2
+REV2_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+
+# Layers that the ECO may change; every other layer of release 1.1 is held
+REV2_CHANGED = Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+
+REV2_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+REV2_ENV = env ECO_START_ODB=$(abspath $(REV2_START))/6_final.odb \
+               ECO_START_DEF=$(abspath $(REV2_START))/6_final.def \
+               ECO_WORK=$(abspath $(REV2_WORK)) ECO_THREADS=$(REV2_THREADS) \
+               ECO_LEFS="$(REV2_LEFS)"
+
+REV2_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py model/*.m tests/cases/*.hex)
+
+.PHONY: rev2-source rev2-synth rev2-eco rev2-gds rev2 check-rev2-digest-fault
+
+# ----------------------------------------------------------------------------
+# Patched copy: RTL, model, bench and vectors of revision 2
+# ----------------------------------------------------------------------------
+# The copy's design.json keeps its own paths for work inside the copy, and
+# design_root.json gives them from the project's root for sign-off.
+rev2-source: $(REV2_DIR)/design_root.json
+
+$(REV2_DIR)/design_root.json: eco/revision2.patch eco/revision2_design.py $(REV2_SOURCES)
+	rm -rf $(REV2_DIR)/rtl $(REV2_DIR)/tb $(REV2_DIR)/model $(REV2_DIR)/tests $(REV2_DIR)/design.json
+	mkdir -p $(REV2_DIR)
+	cp -r rtl tb model tests design.json $(REV2_DIR)/
+	patch -d $(REV2_DIR) -p1 --no-backup-if-mismatch --quiet < eco/revision2.patch
+	cd $(REV2_DIR) && $(PYTHON) model/reference.py --selftest && $(PYTHON) model/make_vectors.py
+	$(PYTHON) eco/revision2_design.py $(REV2_DIR) > $@
+
+# ----------------------------------------------------------------------------
+# Patched synthesis, the reference for equivalence
+# ----------------------------------------------------------------------------
+rev2-synth: $(REV2_RESULT)/1_2_yosys.v
+
+$(REV2_RESULT)/1_2_yosys.v: $(REV2_DIR)/design_root.json flow/config.mk constraints/flow.sdc
+	$(ORFS) FLOW_VARIANT=rev2 VERILOG_FILES="$$(ls $(abspath $(REV2_DIR))/rtl/*.sv | sort | tr '\n' ' ')" synth
+
+# ----------------------------------------------------------------------------
+# ECO on release 1.1's final database
+# ----------------------------------------------------------------------------
+# The start must be release 1.1 as released: its instance places and every
+# held layer are compared with the committed digest before any edit. The ECO
+# then connects the spares, routes the new wiring in a copy where every other
+# wire is held, and splices it into the start.
+rev2-eco: $(REV2_RESULT)/6_1_fill.odb
+
+$(REV2_RESULT)/6_1_fill.odb: $(REV2_START)/6_final.odb $(REV2_START)/plywood.gds eco/revision2.py \
+                             eco/release_digest.py eco/release_1.1.digest
+	mkdir -p $(REV2_WORK) $(REV2_RESULT)
+	$(REV2_PYTHON) eco/release_digest.py --check eco/release_1.1.digest --odb $(REV2_START)/6_final.odb \
+	  --gds $(REV2_START)/plywood.gds --held all --changeable $(REV2_CHANGED) --threads $(REV2_THREADS) \
+	  2>&1 | tee $(REV2_WORK)/digest.log; test $${PIPESTATUS[0]} -eq 0
+	for stage in edit route splice; do \
+	  $(REV2_ENV) ECO_STAGE=$$stage openroad -python -exit eco/revision2.py > $(REV2_WORK)/$$stage.log 2>&1 \
+	    || { tail -20 $(REV2_WORK)/$$stage.log; exit 1; }; \
+	  grep '^ECO' $(REV2_WORK)/$$stage.log; \
+	done
+	cp $(REV2_START)/6_1_fill.sdc $(REV2_RESULT)/6_1_fill.sdc
+	cp $(REV2_WORK)/spliced.odb $@
+
+# ----------------------------------------------------------------------------
+# Final views, GDS and antenna checks of revision 2
+# ----------------------------------------------------------------------------
+# Fill is redone on the changed layers only; the seal ring and the fill of
+# every held layer come from release 1.1's finished GDS.
+rev2-gds: $(REV2_RESULT)/plywood.gds
+
+$(REV2_RESULT)/plywood.gds: $(REV2_RESULT)/6_1_fill.odb eco/finish_gds_eco.py
+	$(ORFS) FLOW_VARIANT=rev2 do-6_report do-gds
+	$(REV2_PYTHON) eco/finish_gds_eco.py --routed $(REV2_RESULT)/6_final.gds --release $(REV2_START)/plywood.gds \
+	  --changed $(REV2_CHANGED) --output $@.part --threads $(REV2_THREADS)
+	mv $@.part $@
+
+rev2: rev2-source rev2-synth rev2-gds rev2-antenna
+
+# check_antennas on the routed wires and the stricter deck on the GDS before
+# fill; either fails the stage on any violation
+rev2-antenna: $(REV2_WORK)/antenna.done
+
+$(REV2_WORK)/antenna.done: $(REV2_RESULT)/plywood.gds eco/check_antennas.tcl
+	ANTENNA_ODB=$(abspath $(REV2_RESULT))/6_final.odb ANTENNA_REPORT=$(abspath $(REV2_WORK))/antenna.rpt \
+	  openroad -no_init -no_splash -threads $(REV2_THREADS) -exit eco/check_antennas.tcl 2>&1 | tee $(REV2_WORK)/check_antennas.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(REV2_RESULT)/6_final.gds SCRIPTS_BUILD=$(REV2_DIR)/scripts
+	touch $@
