@@ -99,3 +99,71 @@ $(REV2_WORK)/antenna.done: $(REV2_RESULT)/plywood.gds eco/check_antennas.tcl
 	  test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(REV2_RESULT)/6_final.gds SCRIPTS_BUILD=$(REV2_DIR)/scripts
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Project scripts and hand-off views of revision 2
+# ----------------------------------------------------------------------------
+# As for release 1.1, on the revision 2 database and sign-off's extraction of
+# it. The stricter antenna deck has run in the ECO stage. The spare check
+# counts the used spares apart, and the clock report must match release
+# 1.1's within 10 ps, since no clock net changes.
+REV2_SCRIPTS = $(REV2_DIR)/scripts
+REV2_SCRIPT_VARS = SCRIPTS_BUILD=$(REV2_SCRIPTS) SCRIPTS_RESULTS=$(REV2_RESULT) \
+                   SCAN_CHAINS=$(FLOW_RESULT)/scan_chains.txt RESET_NETLIST=$(REV2_RESULT)/6_final.v \
+                   IR_FOLDER=$(REV2_OUT)/ir \
+                   CLOCK_SPEF_SLOW=$(REV2_OUT)/parasitics/slow_1p08V_125C.spef \
+                   CLOCK_SPEF_FAST=$(REV2_OUT)/parasitics/fast_1p32V_m40C.spef \
+                   SPARES_ARGS="--used eco/revision2_spares.txt"
+
+.PHONY: rev2-scripts rev2-views rev2-compare-clocks check-rev2-clocks-fault
+
+rev2-scripts:
+	$(MAKE) --no-print-directory -k reset-sim clock-report hold-area utilization current-density \
+	  scan-flush spares $(REV2_SCRIPT_VARS)
+	$(MAKE) --no-print-directory rev2-compare-clocks
+
+rev2-compare-clocks:
+	$(PYTHON) eco/compare_clocks.py --release $(BUILD)/scripts/clock_report/clock_report.txt \
+	  --revision $(REV2_SCRIPTS)/clock_report/clock_report.txt
+
+rev2-views:
+	$(MAKE) --no-print-directory views VIEWS_RESULT=$(REV2_RESULT) VIEWS_OUT=$(BUILD)/views_rev2 \
+	  VIEWS_SPEF_DIR=$(REV2_OUT)/parasitics VIEWS_CLOCK_REPORT=$(REV2_SCRIPTS)/clock_report/clock_report.txt
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# The digest check must refuse a start with one instance moved and a box
+# added on TopMetal1, and the clock comparison a report with one arrival
+# moved by 20 ps.
+REV2_FAULT = $(REV2_DIR)/fault
+
+check-rev2-clocks-fault:
+	@mkdir -p $(REV2_FAULT)
+	sed '0,/ 2\.859 /s// 2.879 /' $(BUILD)/scripts/clock_report/clock_report.txt > $(REV2_FAULT)/clock_report.txt
+	@$(PYTHON) eco/compare_clocks.py --release $(BUILD)/scripts/clock_report/clock_report.txt \
+	  --revision $(REV2_FAULT)/clock_report.txt > $(REV2_FAULT)/compare.log 2>&1; status=$$?; cat $(REV2_FAULT)/compare.log; \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, the bad input passed"; exit 1; fi; \
+	echo "$@: FAILS AS EXPECTED (exit $$status)"
+
+check-rev2-digest-fault: $(REV2_FAULT)/moved.odb $(REV2_FAULT)/added.gds
+	@$(REV2_PYTHON) eco/release_digest.py --check eco/release_1.1.digest --odb $(REV2_FAULT)/moved.odb \
+	  --gds $(REV2_FAULT)/added.gds --held all --changeable $(REV2_CHANGED) --threads $(REV2_THREADS) \
+	  > $(REV2_FAULT)/digest.log 2>&1; status=$$?; grep -E 'FAIL|NOTE|PASS' $(REV2_FAULT)/digest.log; \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, the changed start passed"; exit 1; fi; \
+	for text in 'instance places differ' 'TopMetal1 126/0 differs'; do \
+	  grep -qF "$$text" $(REV2_FAULT)/digest.log || { echo "$@: FAIL, '$$text' not reported"; exit 1; }; \
+	done; echo "$@: FAILS AS EXPECTED (exit $$status)"
+
+$(REV2_FAULT)/moved.odb: $(REV2_START)/6_final.odb
+	@mkdir -p $(REV2_FAULT)
+	echo 'read_db $(abspath $<); set inst [[ord::get_db_block] findInst _22156_]; \
+	  lassign [$$inst getLocation] x y; $$inst setLocation [expr {$$x + 480}] $$y; write_db $(abspath $@)' \
+	  > $(REV2_FAULT)/move.tcl
+	openroad -no_init -no_splash -exit $(REV2_FAULT)/move.tcl > $(REV2_FAULT)/move.log 2>&1
+
+$(REV2_FAULT)/added.gds: $(REV2_START)/plywood.gds
+	@mkdir -p $(REV2_FAULT)
+	$(REV2_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(126, 0)).insert(db.Box(100000, 100000, 110000, 110000)); \
+	  layout.write(sys.argv[2])' $< $@

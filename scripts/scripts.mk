@@ -2,7 +2,7 @@
 # scripts.mk    The project's own measurements beside sign-off
 # ============================================================================
 
-SCRIPTS_BUILD   := $(BUILD)/scripts
+SCRIPTS_BUILD   ?= $(BUILD)/scripts
 SCRIPTS_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/plywood/base
 FINAL_ODB       ?= $(SCRIPTS_RESULTS)/6_final.odb
 
@@ -15,6 +15,7 @@ UTILIZATION_ODB ?= $(FINAL_ODB)
 IR_FOLDER       ?= $(BUILD)/signoff/plywood/ir
 SCAN_NETLIST    ?= $(SCRIPTS_RESULTS)/6_final.v
 SCAN_CHAINS     ?= $(SCRIPTS_RESULTS)/scan_chains.txt
+SPARES_ARGS     ?=
 
 .PHONY: scripts reset-sim clock-report hold-area utilization current-density scan-flush spares \
         scripts-faults check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
@@ -52,7 +53,7 @@ scan-flush:
 	  --build $(SCRIPTS_BUILD)/scan_flush
 
 spares:
-	$(PYTHON) scripts/check_spares.py --odb $(FINAL_ODB) --chains $(SCAN_CHAINS)
+	$(PYTHON) scripts/check_spares.py --odb $(FINAL_ODB) --chains $(SCAN_CHAINS) $(SPARES_ARGS)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
