@@ -121,6 +121,7 @@ rev2-scripts:
 	$(MAKE) --no-print-directory -k reset-sim clock-report hold-area utilization current-density \
 	  scan-flush spares $(REV2_SCRIPT_VARS)
 	$(MAKE) --no-print-directory rev2-compare-clocks
+	$(MAKE) --no-print-directory rev2-spare-table
 
 rev2-compare-clocks:
 	$(PYTHON) eco/compare_clocks.py --release $(BUILD)/scripts/clock_report/clock_report.txt \
@@ -167,3 +168,24 @@ $(REV2_FAULT)/added.gds: $(REV2_START)/plywood.gds
 	$(REV2_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  layout.top_cell().shapes(layout.layer(126, 0)).insert(db.Box(100000, 100000, 110000, 110000)); \
 	  layout.write(sys.argv[2])' $< $@
+
+check-rev2-spares-fault:
+	@mkdir -p $(REV2_FAULT)
+	grep -vx 'spare_south_g7_nand2_1' eco/revision2_spares.txt > $(REV2_FAULT)/used_missing.txt
+	$(call expect_failure,$(PYTHON) scripts/check_spares.py --odb $(REV2_RESULT)/6_final.odb \
+	  --chains $(FLOW_RESULT)/scan_chains.txt --used $(REV2_FAULT)/used_missing.txt,$(REV2_FAULT)/spares.log,spare_south_g7_nand2_1 not listed)
+
+# ----------------------------------------------------------------------------
+# Spare table and picture of revision 2
+# ----------------------------------------------------------------------------
+.PHONY: rev2-spare-table rev2-picture
+
+rev2-spare-table: $(REV2_DIR)/spare_table_rev2.csv
+
+$(REV2_DIR)/spare_table_rev2.csv: $(REV2_RESULT)/6_final.odb eco/spare_table_rev2.py eco/revision2.py \
+                                  flow/views/spare_table.py
+	$(PYTHON) eco/spare_table_rev2.py --odb $< --csv $@
+
+rev2-picture:
+	PICTURE_ODB=$(abspath $(REV2_RESULT))/6_final.odb PICTURE=$(abspath $(REV2_DIR))/rev2_branches.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl

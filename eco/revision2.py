@@ -41,7 +41,7 @@ TAPPED = {
     "select_status":     ("_09049_", "_28153_", "Y"),
     "select_status_n":   ("_21725_", "_42462_", "Y"),
     "write_data_2":      ("u_core.u_accumulator.config_write_data[2]", "u_core.u_word_slice.out_data[2]$_DFFE_PN0P_", "Q"),
-    "read":              ("_02446_", "_44398_", "Y"),
+    "read":              ("_09079_", "_28183_", "Y"),
     "address_high_4_n":  ("_08701_", "_27799_", "Y"),
     "address_low_9_n":   ("_08640_", "_27738_", "Y"),
     "payload_0":         ("u_core.u_accumulator.u_sequencer.tag_payload[0]", "_28262_", "Y"),
@@ -307,7 +307,7 @@ def iterm_boxes(iterm):
     return [(layer, bbox.xMin(), bbox.yMin(), bbox.xMax(), bbox.yMax()) for layer in sorted(layers)]
 
 
-def trim(paths, removed_pins, kept_pins, tech):
+def trim(paths, removed_pins, kept_pins, tech, keep_held=False):
     """Drops the wiring that only served pins which have left the net. A path
     on the changed layers goes when the remaining pins stay joined without
     it; metal that lands a held via stays."""
@@ -319,6 +319,8 @@ def trim(paths, removed_pins, kept_pins, tech):
     landing = [paths[i][0] != "via" and any(not changed[j] and paths[j][0] == "via" for j in adjacent[i])
                for i in range(count)]
     on_pin = [[i for i in range(count) if any(touches(a, p) for a in boxes[i] for p in pin)] for pin in kept_pins]
+    if keep_held:
+        on_pin.append([i for i in range(count) if not changed[i]])
 
     def joined(alive):
         if len(on_pin) < 2:
@@ -427,11 +429,36 @@ def stage_edit():
     rerouted = []
     trimmed = {}
     added = {(find_inst(block, i).getName(), p) for i, p, t in CONNECT + MOVE}
+    handed = {}
+    moved_to = {find_inst(block, i).getName(): t for i, p, t in MOVE}
     for name, pins in sorted(left.items()):
         net = find_net(block, name)
         paths = routing.get(name, [])
-        kept_pins = [iterm_boxes(it) for it in net.getITerms()
-                     if (it.getInst().getName(), it.getMTerm().getName()) not in added]
+        kept_iterms = [it for it in net.getITerms()
+                       if (it.getInst().getName(), it.getMTerm().getName()) not in added]
+        kept_pins = [iterm_boxes(it) for it in kept_iterms]
+
+        # A net left with its driver alone, whose held wiring ran to a moved
+        # pin, hands that wiring to the moved pin's new net: the driver's own
+        # stack is dropped, the driver's net is routed again whole, and the
+        # new net gets a branch from its spare to the wiring it inherits
+        moved = [p for p in pins if p[0] in moved_to or find_inst(block, p[0]).getName() in moved_to]
+        held = [p for p in paths if not path_layers(p, dbtech) <= set(CHANGED_LAYERS)]
+        if held and len(kept_iterms) == 1 and kept_iterms[0].isOutputSignal() and len(moved) == 1 and len(pins) == 1:
+            target = moved_to[find_inst(block, moved[0][0]).getName()]
+            inherited, dropped = trim(paths, [kept_pins[0]], [moved[0][2]], dbtech, keep_held=True)
+            if net.getWire():
+                odb.dbWire_destroy(net.getWire())
+            rerouted.append(name)
+            trimmed[name] = {"kept": [], "removed": paths}
+            new_net = find_net(block, target)
+            encode(new_net, inherited, dbtech)
+            trimmed[target] = {"kept": inherited, "removed": []}
+            new_nets.remove(target)
+            driver = [(i, p) for i, p, t in CONNECT if t == target
+                      and find_inst(block, i).findITerm(p).isOutputSignal()]
+            handed[target] = {"net": target, "loads": [list(d) for d in driver], "from": name}
+            continue
         kept, removed = trim(paths, [p[2] for p in pins], kept_pins, dbtech)
         if net.getWire():
             odb.dbWire_destroy(net.getWire())
@@ -460,7 +487,8 @@ def stage_edit():
         "new_nets": new_nets,
         "rerouted": rerouted,
         "trimmed": trimmed,
-        "branches": {key: {"net": def_name(nets[key].getName()), "loads": loads} for key, loads in branches.items()},
+        "branches": {**{key: {"net": def_name(nets[key].getName()), "loads": loads} for key, loads in branches.items()},
+                     **handed},
         "left": {name: [[p[0], p[1]] for p in pins] for name, pins in left.items()},
     })
     print(f"ECO edit: {len(CONNECT)} spare pins, {len(MOVE)} moved pins, {len(new_nets)} new nets, "

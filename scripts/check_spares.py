@@ -15,7 +15,12 @@
 # the core, with the SRAMs as obstacles, so a wire runs round a macro and
 # never across it.
 #
+# After a metal ECO, --used names the spares that the ECO connected. They must
+# be exactly the spares off their spare state, and they are reported apart,
+# while the rest are judged as above on what remains of each group.
+#
 #   check_spares.py --odb 6_final.odb [--chains scan_chains.txt] [--kinds flow/spares.txt]
+#                   [--used used_spares.txt]
 
 import argparse
 import collections
@@ -77,6 +82,174 @@ def root(net, through_gates=False):
     return None
 
 
+def ends(net, driver):
+    """Load pins of a net, followed forward through buffers"""
+    found = []
+    pending = [(net, driver)]
+    for _ in range(200):
+        if not pending:
+            return found
+        net, driver = pending.pop()
+        for iterm in net.getITerms():
+            if iterm == driver or not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if PASS_THROUGH.match(inst.getMaster().getName()):
+                out = next((t for t in inst.getITerms() if t.isOutputSignal()), None)
+                if out is not None and out.getNet() is not None:
+                    pending.append((out.getNet(), out))
+                    continue
+            found.append(iterm)
+    return found
+
+
+def pin_label(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+def departures(inst, group, kind):
+    """Pins on which a spare has left its spare state: an input off the
+    group's ties (D alone for a flip-flop), or an output with a load other
+    than the scan path"""
+    found = []
+    for term in inst.getITerms():
+        if term.getSigType() != "SIGNAL":
+            continue
+        pin = term.getMTerm().getName()
+        net = term.getNet()
+        if term.isInputSignal():
+            if kind in FLOP_KINDS and pin != "D":
+                continue
+            driver = root(net) if net is not None else None
+            if driver is None or not driver.startswith(f"spare_{group}_tie_"):
+                found.append(f"{pin} on {net.getName() if net else 'no net'}")
+        elif term.isOutputSignal() and net is not None:
+            loads = ends(net, term)
+            if kind in FLOP_KINDS:
+                loads = [t for t in loads if t.getMTerm().getName() != "SCD"
+                         and not t.getInst().getMaster().isPad()]
+            if loads:
+                found.append(f"{pin} drives {', '.join(pin_label(t) for t in loads[:3])}"
+                             + (f" and {len(loads) - 3} more" if len(loads) > 3 else ""))
+    return found
+
+
+def read_used(path):
+    names = []
+    with open(path) as handle:
+        for line in handle:
+            name = line.split("#", 1)[0].strip()
+            if name:
+                names.append(name)
+    return names
+
+
+# ----------------------------------------------------------------------------
+# Spares used by an ECO
+# ----------------------------------------------------------------------------
+def check_used(groups, used_groups, used):
+    """Compare the used list with the spares off their spare state, move the
+    used ones out of their groups and list them; returns the used flops"""
+    spares = {inst.getName(): (group, kind, inst) for group, members in groups.items()
+              for kind, found in members.items() for inst in found}
+    problems = []
+    listed = []
+    for name in used:
+        if name in listed:
+            problems.append(f"{name} listed twice")
+        elif name not in spares:
+            problems.append(f"{name} is no spare cell")
+        elif spares[name][1] == "tie":
+            problems.append(f"{name} is a spare tie")
+        else:
+            listed.append(name)
+    off = {}
+    for name, (group, kind, inst) in sorted(spares.items()):
+        if kind != "tie":
+            found = departures(inst, group, kind)
+            if found:
+                off[name] = found
+    for name in sorted(set(off) - set(listed)):
+        problems.append(f"{name} not listed, off its spare state ({'; '.join(off[name])})")
+    for name in sorted(set(listed) - set(off)):
+        problems.append(f"{name} listed, still in its spare state")
+    report(not problems, "used.list", f"{len(problems)} differences between the list and the spares off their "
+           f"spare state: {'; '.join(problems)}" if problems else
+           f"{len(listed)} spares used, exactly those off their spare state")
+
+    flops = []
+    for name in listed:
+        group, kind, inst = spares[name]
+        groups[group][kind].remove(inst)
+        used_groups[group][kind].append(inst)
+        if kind in FLOP_KINDS:
+            flops.append((group, kind, inst))
+    print(f"\nSpares used, counted out of their groups")
+    print(f"{'name':<30} {'kind':<8} {'group':<14} nets")
+    for name in sorted(listed, key=lambda n: (spares[n][0], n)):
+        group, kind, inst = spares[name]
+        nets = []
+        for mterm in inst.getMaster().getMTerms():
+            if mterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                continue
+            net = inst.findITerm(mterm.getName()).getNet()
+            label = net.getName().replace("\\", "") if net else "-"
+            nets.append(f"{mterm.getName()}={label}")
+        print(f"{name:<30} {kind:<8} {group:<14} {' '.join(nets)}")
+    print()
+    return flops
+
+
+def find_inst(block, name):
+    return block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
+
+
+def check_used_flops(block, flops, chain_of, chain_order, scan_out, reset_of):
+    """A used flop keeps its domain and its place in the chain, Q on the
+    next flop's scan input"""
+    bad = []
+    for group, kind, inst in flops:
+        name = inst.getName()
+        problems = []
+        domain = CLOCK_PADS.get(root(inst.findITerm("CLK").getNet(), True))
+        if domain != FLOP_KINDS[kind]:
+            problems.append(f"clock from {domain or 'no clock pad'}, planned {FLOP_KINDS[kind]}")
+        reset = root(inst.findITerm("RESET_B").getNet())
+        if reset is None or reset != reset_of.get(FLOP_KINDS[kind]):
+            problems.append(f"reset from {reset}, the domain's is {reset_of.get(FLOP_KINDS[kind])}")
+        if root(inst.findITerm("SCE").getNet()) != "u_pad_scan_en":
+            problems.append(f"scan enable from {root(inst.findITerm('SCE').getNet())}")
+        where = chain_of.get(name)
+        target = "-"
+        if where is None:
+            problems.append("in no chain" if chain_of else "chain order file not read")
+        else:
+            chain, position = where
+            order = chain_order[chain]
+            if position < len(order):
+                following = find_inst(block, order[position])
+                term = following.findITerm("SCD") if following is not None else None
+                target = f"{order[position]}/SCD"
+                if term is None or root(term.getNet()) != name:
+                    problems.append(f"Q not on the scan input of {order[position]}")
+            else:
+                bterm = block.findBTerm(scan_out.get(chain) or "")
+                pads = [t for t in bterm.getNet().getITerms() if t.getInst().getMaster().isPad()] \
+                    if bterm is not None and bterm.getNet() is not None else []
+                core_side = [t for pad in pads for t in pad.getInst().getITerms()
+                             if t.isInputSignal() and t.getNet() is not None and t.getNet() != bterm.getNet()]
+                target = scan_out.get(chain) or "-"
+                if not core_side or root(core_side[0].getNet()) != name:
+                    problems.append(f"Q not on the scan output {target}")
+        print(f"      used flop {name:<29} {domain or '-':<5} chain {where[0] if where else '-'} "
+              f"position {where[1] if where else '-'}, Q to {target}")
+        if problems:
+            bad.append(f"{name}: {', '.join(problems)}")
+    report(not bad, "used.flops", "; ".join(bad) if bad else
+           f"{len(flops)} used spare flops on their domain's clock, reset and scan enable, each in its chain "
+           f"with Q on the next scan input")
+
+
 # ----------------------------------------------------------------------------
 # Routed distance
 # ----------------------------------------------------------------------------
@@ -125,7 +298,7 @@ class Grid:
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check(block, kinds, chains_file):
+def check(block, kinds, chains_file, used=None):
     um = float(block.getDbUnitsPerMicron())
     core_box = block.getCoreArea()
     core = (core_box.xMin() / um, core_box.yMin() / um, core_box.xMax() / um, core_box.yMax() / um)
@@ -152,6 +325,11 @@ def check(block, kinds, chains_file):
         groups[match.group("group")][match.group("kind")].append(inst)
     report(not unnamed, "names", f"{len(unnamed)} spare cells whose name gives no group and kind"
            + (f", e.g. {unnamed[0]}" if unnamed else ""))
+
+    # Spares used by an ECO, counted out of their groups
+    used_groups = collections.defaultdict(lambda: collections.defaultdict(list))
+    if used is not None:
+        used_flops = check_used(groups, used_groups, used)
 
     # Groups per region
     per_region = collections.defaultdict(list)
@@ -189,8 +367,13 @@ def check(block, kinds, chains_file):
         inputs = 0
         for kind, (cell, counts) in kinds.items():
             found = members.get(kind, [])
-            if len(found) != counts[kind_type] or any(i.getMaster().getName() != cell for i in found):
-                wrong.append(f"{group} {kind} {len(found)} of {counts[kind_type]} {cell}")
+            spent = len(used_groups[group].get(kind, []))
+            planned = counts[kind_type] - spent
+            if len(found) != planned or any(i.getMaster().getName() != cell for i in found):
+                wrong.append(f"{group} {kind} {len(found)} of {planned} {cell}" + (f" ({spent} used)" if spent else ""))
+            for inst in used_groups[group].get(kind, []):
+                inputs += len([t for t in inst.getITerms() if t.getSigType() == "SIGNAL" and t.isInputSignal()
+                               and (kind not in FLOP_KINDS or t.getMTerm().getName() == "D")])
             for inst in found:
                 area += inst.getMaster().getWidth() * inst.getMaster().getHeight() / um ** 2
                 pins = [t for t in inst.getITerms() if t.getSigType() == "SIGNAL"]
@@ -225,18 +408,23 @@ def check(block, kinds, chains_file):
             if not loads or len(loads) > TIE_FANOUT or any(not t.getInst().getName().startswith(f"spare_{group}_")
                                                            for t in loads):
                 tie_problems.append(f"{tie.getName()} {len(loads)} loads")
-    print(f"\nSpare cells per group (kinds of flow/spares.txt, then ties)")
-    print(f"{'group':<14} {'type':<6} {'x um':>7} {'y um':>7}  " + " ".join(f"{k:>7}" for k in kinds) + f" {'tie':>7}")
+    print(f"\nSpare cells per group (kinds of flow/spares.txt, then ties)"
+          + (", the used ones counted out" if used is not None else ""))
+    print(f"{'group':<14} {'type':<6} {'x um':>7} {'y um':>7}  " + " ".join(f"{k:>7}" for k in kinds) + f" {'tie':>7}"
+          + (f" {'used':>7}" if used is not None else ""))
     for group, members in sorted(groups.items()):
         region = regions.get(group.rsplit("_g", 1)[0])
         everyone = [i for found in members.values() for i in found]
         xs = [centre(i, um)[0] for i in everyone]
         ys = [centre(i, um)[1] for i in everyone]
         print(f"{group:<14} {region['type'] if region else '?':<6} {sum(xs) / len(xs):>7.1f} {sum(ys) / len(ys):>7.1f}  "
-              + " ".join(f"{len(members.get(k, [])):>7}" for k in kinds) + f" {len(members.get('tie', [])):>7}")
+              + " ".join(f"{len(members.get(k, [])):>7}" for k in kinds) + f" {len(members.get('tie', [])):>7}"
+              + (f" {sum(len(found) for found in used_groups[group].values()):>7}" if used is not None else ""))
     print()
-    report(not wrong, "groups.kinds", f"{len(wrong)} kinds off the plan: {'; '.join(wrong[:6])}" if wrong else
-           f"every group holds its type's kinds and counts ({', '.join(kinds)}, tie)")
+    shown = wrong if used is not None else wrong[:6]
+    report(not wrong, "groups.kinds", f"{len(wrong)} kinds off the plan: {'; '.join(shown)}" if wrong else
+           f"every group holds its type's kinds and counts ({', '.join(kinds)}, tie)"
+           + (", less the used spares" if used is not None else ""))
     tie_loads = collections.Counter()
     for group, members in groups.items():
         for tie in members.get("tie", []):
@@ -272,6 +460,8 @@ def check(block, kinds, chains_file):
             domain_resets[domain][root(inst.findITerm("RESET_B").getNet())] += 1
     reset_of = {domain: counter.most_common(1)[0][0] for domain, counter in domain_resets.items() if domain}
     chain_of = {}
+    chain_order = collections.defaultdict(list)
+    scan_out = {}
     if chains_file and os.path.exists(chains_file):
         chain = None
         with open(chains_file) as handle:
@@ -281,8 +471,10 @@ def check(block, kinds, chains_file):
                     continue
                 if fields[0] == "chain":
                     chain, position0 = int(fields[1]), position
+                    scan_out[chain] = fields[3] if len(fields) > 3 else None
                 elif chain is not None and len(fields) == 1:
                     chain_of[fields[0]] = (chain, position - position0)
+                    chain_order[chain].append(fields[0])
                 else:
                     sys.exit(f"check_spares: line not understood in {chains_file}: {line.strip()}")
     else:
@@ -314,9 +506,12 @@ def check(block, kinds, chains_file):
            "; ".join(bad_flops[:4]) if bad_flops else
            f"{counts['core']} core_clk and {counts['io']} io_clk spare flops on their domain's clock, reset and "
            f"scan enable, in chains {'0 to 2 and 3' if chain_of else '(not read)'}")
+    if used is not None:
+        check_used_flops(block, used_flops, chain_of, chain_order, scan_out, reset_of)
 
     # Routed distance per region and kind
     grid = Grid(core, macros)
+    used_cells = {i.getName() for found in used_groups.values() for kind in found.values() for i in kind}
     sources = collections.defaultdict(list)
     for group, members in groups.items():
         for kind, found in members.items():
@@ -330,7 +525,7 @@ def check(block, kinds, chains_file):
     carriers = collections.defaultdict(list)
     for inst in insts:
         master = inst.getMaster()
-        if master.getType() != "CORE" or inst.getName().startswith("spare_") or \
+        if master.getType() != "CORE" or (inst.getName().startswith("spare_") and inst.getName() not in used_cells) or \
                 re.match(r"sg13g2_(fill|decap|tie|antenna)", master.getName()):
             continue
         if any(t.isOutputSignal() and t.getNet() is not None and t.getNet().getSigType() == "CLOCK"
@@ -392,8 +587,10 @@ def check(block, kinds, chains_file):
                 worst_carrier = (d, what, name)
     print(f"note: {sum(len(c) for c in carriers.values())} repair buffers and delay cells, not judged: the "
           f"farthest, {worst_carrier[1]} in {worst_carrier[2]}, lies {worst_carrier[0]:.0f} um from a spare buffer")
-    report(not far, "distance", f"{len(far)} over {limit:.0f} um: {'; '.join(far[:6])}" if far else
-           f"every logic cell (gate or flip-flop), and every SRAM input pin for {', '.join(sram_kinds)}, "
+    shown = far if used is not None else far[:6]
+    report(not far, "distance", f"{len(far)} over {limit:.0f} um: {'; '.join(shown)}" if far else
+           f"every logic cell (gate or flip-flop{', the used spares among them' if used is not None else ''}), "
+           f"and every SRAM input pin for {', '.join(sram_kinds)}, "
            f"within {limit:.0f} um routed of each planned kind")
 
 
@@ -402,6 +599,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--kinds", default=os.path.join(HERE, "..", "flow", "spares.txt"))
     parser.add_argument("--chains", help="chain order file (default: scan_chains.txt beside the database)")
+    parser.add_argument("--used", help="spares used by an ECO, one name a line")
     args = parser.parse_args()
     try:
         import odb
@@ -412,7 +610,14 @@ def main():
     chains = args.chains or os.path.join(os.path.dirname(args.odb), "scan_chains.txt")
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb)
-    check(database.getChip().getBlock(), spare_groups.read_kinds(args.kinds), chains)
+    used = None
+    if args.used:
+        if not os.path.exists(args.used):
+            sys.exit(f"check_spares: {args.used} not found")
+        used = read_used(args.used)
+        if not used:
+            sys.exit(f"check_spares: no spare names in {args.used}")
+    check(database.getChip().getBlock(), spare_groups.read_kinds(args.kinds), chains, used)
     print(f"check_spares: {len(failures)} failed" if failures else "check_spares: all passed")
     sys.exit(1 if failures else 0)
 
