@@ -215,8 +215,8 @@ The register map is given below. Addresses not listed are unmapped.
                                                 2 LATE in revision 2 (section 5.2);
                                                 7:2 read as zero in revision 1, 7:3 in revision 2
    0x48         IDENTIFICATION   R     0xBD     chip identification
-   0x49         REVISION         R     0x01     design revision: 0x01 for release 1.1,
-                                                0x02 for revision 2 (release 1.2)
+   0x49         REVISION         R     0x01     design revision: 0x01 in revision 1,
+                                                0x02 in revision 2
    ===========  ===============  ====  =======  ==================================================
 
 After reset the threshold is 32767, so no peak is reported until a lower threshold is written.

@@ -616,7 +616,9 @@ register and the write enables those of the existing registers:
   1.1 gives 0x01, since bit 1 is 0 and bit 0 is 1 for a REVISION read
 
 The nets tapped in release 1.1's netlist are given below with their drivers. The ECO stops if any of
-them has another driver in its start.
+them has another driver in its start. Two nets carry read: ``_02446_`` already has eight loads, the
+library's fanout limit, so the change taps ``_09079_``, the same function at an AOI output with one
+load, which also lies nearer to south_g1.
 
 .. table:: Nets tapped
 
@@ -633,7 +635,7 @@ them has another driver in its start.
    select_status          ``_09049_``                                          ``_28153_/Y``
    select_status, inv.    ``_21725_``                                          ``_42462_/Y``
    write_data[2]          ``u_core.u_accumulator.config_write_data[2]``        word slice Q
-   read                   ``_02446_``                                          ``_44398_/Y``
+   read                   ``_09079_``                                          ``_28183_/Y``
    address[7:4] != 4      ``_08701_``                                          ``_27799_/Y``
    address[3:0] != 9      ``_08640_``                                          ``_27738_/Y``
    payload bits 0 to 2    ``u_core.u_accumulator.u_sequencer.tag_payload[k]``  ``_28262_``,
@@ -697,7 +699,7 @@ Setup is at the slow corner and hold at the fast corner, in ns, in functional mo
    Endpoint or tapped net                              Release 1.1     Revision 2
    ==================================================  ==============  ==============
    payload bit 0 register, setup / hold                1.843 / 0.332   1.712 / 0.406
-   payload bit 1 register                              1.781 / 0.426   1.275 / 0.539
+   payload bit 1 register                              1.781 / 0.426   1.181 / 0.472
    payload bit 2 register                              1.607 / 0.416   1.319 / 0.442
    LATE flop                                           (tied)          2.016 / 0.320
    through write_template                              3.176 / 0.719   2.754 / 0.775
@@ -706,12 +708,12 @@ Setup is at the slow corner and hold at the fast corner, in ns, in functional mo
    through write (inverted)                            1.955 / 0.448   1.876 / 0.471
    through select_status, both polarities              2.853 / 0.749   2.260 / 0.814
    through write_data[2]                               4.055 / 0.218   3.872 / 0.267
-   through read                                        1.488 / 0.477   1.294 / 0.537
+   through read (``_09079_``)                          1.979 / 0.641   1.181 / 0.472
    through the address decodes                         2.060 / 0.504   1.701 / 0.558
    through LATE                                        6.377 / 0.163   5.329 / 0.317
    ==================================================  ==============  ==============
 
-Every changed path keeps over 1.2 ns of setup and 0.16 ns of hold, so no delay cell is needed. The
+Every changed path keeps over 1.1 ns of setup and 0.2 ns of hold, so no delay cell is needed. The
 routed figures are sign-off's (run 14 of the run table).
 
 12.4 Wiring
@@ -720,9 +722,13 @@ routed figures are sign-off's (run 14 of the run table).
 Existing wires stay, tapped nets included. ``eco/revision2.py`` routes only the new wiring:
 
 1. ``edit`` connects the spares and moved pins on the start database. A net that lost a pin is routed
-   again whole if it lies on the changed layers only (the five ties without a Metal5 jumper and
-   payload bit 1), or else trimmed: of its wiring on Metal1 to Metal4, every piece is dropped that its
-   remaining pins do not need, and metal that lands a held via stays with its patch.
+   again whole if it lies on the changed layers only (five ties and payload bit 1). Payload bits 0
+   and 2 run on Metal5 from their drivers to the payload register, so that wiring goes with the moved
+   pin to ``eco_payload_0`` and ``eco_payload_2``: only the driver's own via stack is dropped, the
+   driver's net is routed again whole to its spare, and the new net gets a branch from its spare to
+   the wiring it inherits, so no held shape is left floating. The tie of south_g1 with a Metal5
+   jumper is trimmed: of its wiring on Metal1 to Metal4, every piece is dropped that its remaining
+   pins do not need, and metal that lands a held via stays with its patch.
 2. ``route`` works on a copy read from DEF. Every net but the ones to route becomes fixed shapes. The
    new loads of each tapped net move onto a branch net, whose pin is the old wire inside a window of
    0.4 um round the three pieces of Metal2 to Metal4 nearest to the loads. The old wire outside the
@@ -758,6 +764,7 @@ It refuses a routed stream that differs from release 1.1's on a held layer.
 configurations share. Its [frozen] table starts from release 1.1's final database, keeps base layers,
 placement, clock tree, ports, pins, pin order and outline, and holds Via4 to TopMetal2. Its goals are
 no cell added, removed, moved or resized and at most 40 nets rerouted, against the 36 nets that the
-plan routes or extends (15 new, 6 rerouted, 15 tapped). Equivalence compares with the patched
+plan routes or extends (13 new nets, 8 routed again whole and 15 that gain a branch: 13 tapped nets
+and the two payload nets that inherit Metal5 wiring). Equivalence compares with the patched
 synthesis and the RTL check with the patched copy. ``make signoff`` builds release 1.1, then the
 revision 2 ECO, and runs both configurations, the project scripts and the views on each.

@@ -189,3 +189,22 @@ $(REV2_DIR)/spare_table_rev2.csv: $(REV2_RESULT)/6_final.odb eco/spare_table_rev
 rev2-picture:
 	PICTURE_ODB=$(abspath $(REV2_RESULT))/6_final.odb PICTURE=$(abspath $(REV2_DIR))/rev2_branches.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl
+
+# ----------------------------------------------------------------------------
+# Revision 2 bench on release 1.1
+# ----------------------------------------------------------------------------
+# The revision 2 bench must fail on release 1.1's RTL and on its final
+# netlist: the first run keeps the patched bench and vectors with release
+# 1.1's RTL files, the second points the netlists at release 1.1's results.
+check-rev2-bench-on-release: $(REV2_DIR)/design_root.json
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = json.load(open("design.json"))["files"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(REV2_DIR)/design_root.json $(REV2_DIR)/design_release_rtl.json
+	@signoff run signoff/plywood_eco.toml --only bench -j $(NUM_CORES) -D design=$(REV2_DIR)/design_release_rtl.json \
+	  --out $(REV2_FAULT)/bench_release_rtl > $(REV2_FAULT)/bench_release_rtl.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|fail ' $(REV2_FAULT)/bench_release_rtl.log | head -20; \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, the revision 2 bench passed on release 1.1's RTL"; exit 1; fi
+	@signoff run signoff/plywood_eco.toml --only gatesim -j $(NUM_CORES) -D results=$(FLOW_ECO_RESULT) \
+	  --out $(REV2_FAULT)/gatesim_release > $(REV2_FAULT)/gatesim_release.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)|fail ' $(REV2_FAULT)/gatesim_release.log | head -20; \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, the revision 2 bench passed on release 1.1's netlists"; exit 1; fi
+	@echo "$@: FAILS AS EXPECTED on release 1.1's RTL and netlists"

@@ -4,12 +4,13 @@
 
 include  = ["signoff/plywood.limits.toml", "signoff/plywood.common.toml"]
 name     = "plywood-rev2"
-design   = "build/rev2/design_root.json"
+design   = "$design"
 patience = 3
 
 # The patched copy of the RTL, model and bench lies in build/rev2; the ECO's
 # results in the rev2 variant, release 1.1's in the eco variant
 [vars]
+design  = "build/rev2/design_root.json"
 results = "build/flow/results/ihp-sg13g2/plywood/rev2"
 release = "build/flow/results/ihp-sg13g2/plywood/eco"
 
