@@ -763,8 +763,8 @@ It refuses a routed stream that differs from release 1.1's on a held layer.
 ``signoff/plywood_eco.toml`` includes the same locked limits and the settings that both
 configurations share. Its [frozen] table starts from release 1.1's final database, keeps base layers,
 placement, clock tree, ports, pins, pin order and outline, and holds Via4 to TopMetal2. Its goals are
-no cell added, removed, moved or resized and at most 40 nets rerouted, against the 36 nets that the
-plan routes or extends (13 new nets, 8 routed again whole and 15 that gain a branch: 13 tapped nets
-and the two payload nets that inherit Metal5 wiring). Equivalence compares with the patched
+no cell added, removed, moved or resized and at most 40 nets rerouted, against the 37 nets whose
+wiring the plan changes: 13 new nets, 8 routed again whole, 15 that gain a branch (13 tapped nets and
+the two payload nets that inherit Metal5 wiring) and the trimmed tie of south_g1. Equivalence compares with the patched
 synthesis and the RTL check with the patched copy. ``make signoff`` builds release 1.1, then the
 revision 2 ECO, and runs both configurations, the project scripts and the views on each.

@@ -520,14 +520,16 @@ def subtract(box, windows):
 
 
 def nearest_anchors(paths, loads_boxes, tech, count=3):
-    """Short pieces of the net's metal on Metal2 to Metal4 nearest to the
-    loads, each cut round its nearest point; the router may land on any."""
+    """Short pieces of the net's wires on Metal2 to Metal4 nearest to the
+    loads, each cut round its nearest point; the router may land on any.
+    Patches and vias are left out: extraction joins a branch that ends on a
+    wire, but not one that ends inside a patch."""
     xs = [(b[1] + b[3]) / 2 for boxes in loads_boxes for b in boxes]
     ys = [(b[2] + b[4]) / 2 for boxes in loads_boxes for b in boxes]
     cx, cy = sum(xs) / len(xs), sum(ys) / len(ys)
     candidates = []
     for path in paths:
-        if path[0] == "via" or path[1] not in ("Metal2", "Metal3", "Metal4"):
+        if path[0] != "seg" or path[1] not in PIN_LAYERS:
             continue
         for box in path_boxes(path, tech):
             px = min(max(cx, box[1]), box[3])
@@ -598,6 +600,8 @@ def stage_route():
         windows.setdefault(name, []).extend(own)
         pieces = set()
         for path in paths:
+            if path[0] != "seg":
+                continue
             for layer, x1, y1, x2, y2 in path_boxes(path, dbtech):
                 if layer not in PIN_LAYERS:
                     continue
