@@ -83,6 +83,7 @@ rev2-gds: $(REV2_RESULT)/plywood.gds
 
 $(REV2_RESULT)/plywood.gds: $(REV2_RESULT)/6_1_fill.odb eco/finish_gds_eco.py
 	$(ORFS) FLOW_VARIANT=rev2 do-6_report do-gds
+	cp $(REV2_RESULT)/6_1_fill.sdc $(REV2_RESULT)/6_final.sdc
 	$(REV2_PYTHON) eco/finish_gds_eco.py --routed $(REV2_RESULT)/6_final.gds --release $(REV2_START)/plywood.gds \
 	  --changed $(REV2_CHANGED) --output $@.part --threads $(REV2_THREADS)
 	mv $@.part $@

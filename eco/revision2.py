@@ -25,6 +25,10 @@ ROUTE_ITERATIONS = 24
 WINDOW = 400
 PIN_LAYERS = ("Metal2", "Metal3", "Metal4")
 
+# A branch lands this far from the net's vias and patches where it can, since
+# the window hides them from the router and the landing could come too close
+CLEARANCE = 1600
+
 # ============================================================================
 # The change
 # ============================================================================
@@ -440,8 +444,9 @@ def stage_edit():
 
         # A net left with its driver alone, whose held wiring ran to a moved
         # pin, hands that wiring to the moved pin's new net: the driver's own
-        # stack is dropped, the driver's net is routed again whole, and the
-        # new net gets a branch from its spare to the wiring it inherits
+        # stack is dropped and the driver's net is routed again whole. The new
+        # net keeps the inherited wiring on the moved pin and is routed from
+        # its spare to that pin, so no held shape is left floating.
         moved = [p for p in pins if p[0] in moved_to or find_inst(block, p[0]).getName() in moved_to]
         held = [p for p in paths if not path_layers(p, dbtech) <= set(CHANGED_LAYERS)]
         if held and len(kept_iterms) == 1 and kept_iterms[0].isOutputSignal() and len(moved) == 1 and len(pins) == 1:
@@ -453,11 +458,7 @@ def stage_edit():
             trimmed[name] = {"kept": [], "removed": paths}
             new_net = find_net(block, target)
             encode(new_net, inherited, dbtech)
-            trimmed[target] = {"kept": inherited, "removed": []}
-            new_nets.remove(target)
-            driver = [(i, p) for i, p, t in CONNECT if t == target
-                      and find_inst(block, i).findITerm(p).isOutputSignal()]
-            handed[target] = {"net": target, "loads": [list(d) for d in driver], "from": name}
+            handed[target] = {"from": name, "inherited": inherited}
             continue
         kept, removed = trim(paths, [p[2] for p in pins], kept_pins, dbtech)
         if net.getWire():
@@ -487,8 +488,8 @@ def stage_edit():
         "new_nets": new_nets,
         "rerouted": rerouted,
         "trimmed": trimmed,
-        "branches": {**{key: {"net": def_name(nets[key].getName()), "loads": loads} for key, loads in branches.items()},
-                     **handed},
+        "branches": {key: {"net": def_name(nets[key].getName()), "loads": loads} for key, loads in branches.items()},
+        "handed": handed,
         "left": {name: [[p[0], p[1]] for p in pins] for name, pins in left.items()},
     })
     print(f"ECO edit: {len(CONNECT)} spare pins, {len(MOVE)} moved pins, {len(new_nets)} new nets, "
@@ -528,14 +529,17 @@ def nearest_anchors(paths, loads_boxes, tech, count=3):
     ys = [(b[2] + b[4]) / 2 for boxes in loads_boxes for b in boxes]
     cx, cy = sum(xs) / len(xs), sum(ys) / len(ys)
     candidates = []
+    others = [(p[2], p[3]) for p in paths if p[0] != "seg"]
     for path in paths:
         if path[0] != "seg" or path[1] not in PIN_LAYERS:
             continue
         for box in path_boxes(path, tech):
             px = min(max(cx, box[1]), box[3])
             py = min(max(cy, box[2]), box[4])
-            candidates.append((abs(px - cx) + abs(py - cy), box, px, py))
-    candidates.sort(key=lambda c: c[0])
+            clear = all(abs(px - x) + abs(py - y) > CLEARANCE for x, y in others)
+            candidates.append((not clear, abs(px - cx) + abs(py - cy), box, px, py))
+    candidates.sort(key=lambda c: c[:2])
+    candidates = [c[1:] for c in candidates]
     chosen = []
     reach = 600
     for distance, box, px, py in candidates:
@@ -614,6 +618,20 @@ def stage_route():
         anchors[key] = choices
         route.add(temp.getName())
 
+    # Inherited wiring is held as a net of its own in this copy, so that the
+    # new net is routed to its moved pin beside it
+    for name, hand in edit.get("handed", {}).items():
+        net = find_net(block, name)
+        if net.getWire():
+            odb.dbWire_destroy(net.getWire())
+        held_net = odb.dbNet_create(block, f"eco_held_{name}")
+        held_net.setSigType("SIGNAL")
+        swire = odb.dbSWire_create(held_net, "FIXED")
+        for path in hand["inherited"]:
+            for layer, x1, y1, x2, y2 in path_boxes(tuple(path), dbtech):
+                odb.dbSBox_create(swire, dbtech.findLayer(layer), x1, y1, x2, y2, "NONE")
+        held_net.setSpecial()
+
     # Every other net is held: its wiring becomes special shapes
     held_names = [def_name(n.getName()) for n in block.getNets()
                   if def_name(n.getName()) not in route and not n.isSpecial()]
@@ -640,10 +658,28 @@ def stage_route():
     tcl(design, f"set_thread_count {THREADS}")
     tcl(design, f"set_routing_layers -signal Metal2-{ROUTE_TOP}")
     tcl(design, "global_route -allow_congestion -verbose")
+
+    # Global routing skips a net with special wiring, so only now does the
+    # inherited wiring go back to its net, where the router sees it as the
+    # net's own fixed metal
+    for name in edit.get("handed", {}):
+        held_net = find_net(block, f"eco_held_{name}")
+        swire = odb.dbSWire_create(find_net(block, name), "FIXED")
+        for old in held_net.getSWires():
+            for box in old.getWires():
+                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+        odb.dbNet_destroy(held_net)
     tcl(design, f"detailed_route -droute_end_iter {ROUTE_ITERATIONS} "
                 f"-output_drc {os.path.join(WORK, 'route_drc.rpt')} -verbose 1")
+    # A short between a new net and its own inherited wiring, held here as
+    # another net, is one piece of metal once spliced; any other is a fault
     with open(os.path.join(WORK, "route_drc.rpt")) as stream:
-        violations = stream.read().count("violation type:")
+        reports = stream.read().split("violation type:")[1:]
+    merged = [r for r in reports if any(set(re.findall(r"net:(\S+)", r)) == {name, f"eco_held_{name}"}
+                                        for name in edit.get("handed", {}))]
+    violations = len(reports) - len(merged)
+    if merged:
+        print(f"ECO route: {len(merged)} overlaps of new nets with their inherited wiring, joined in the splice")
     if violations:
         fail(f"the router left {violations} violations ({os.path.join(WORK, 'route_drc.rpt')})")
     design.writeDef(os.path.join(WORK, "routed.def"))
@@ -667,6 +703,17 @@ def stage_splice():
         if not paths:
             fail(f"{name} was not routed")
         net = find_net(block, name)
+        if name in edit.get("handed", {}):
+            # The router may drop a via onto one that the inherited wiring
+            # has at the same place, which would stack two cuts
+            inherited = {(p[2], p[3], dbtech.findVia(p[4]).getBottomLayer().getName())
+                         for p in edit["handed"][name]["inherited"] if p[0] == "via"}
+            paths = [p for p in paths if not (p[0] == "via" and
+                     (p[2], p[3], dbtech.findVia(p[4]).getBottomLayer().getName()) in inherited)]
+            temp = odb.dbNet_create(block, f"eco_route_{name}")
+            net.getWire().append(encode(temp, paths, dbtech))
+            odb.dbNet_destroy(temp)
+            continue
         if net.getWire():
             odb.dbWire_destroy(net.getWire())
         encode(net, paths, dbtech)

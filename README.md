@@ -22,6 +22,14 @@ signoff/plywood.toml --release` on that build ended `SIGNOFF PASS plywood: 30 pa
 `SIGNOFF PASS` from the `signoff` command counts as sign-off. Release 1.0 (08feb1a) stays
 buildable, as given under Use.
 
+**Revision 2 is built but not released.** It adds the LATE warning flag in STATUS bit 2 and reads
+REVISION as 0x02 (doc/interface.rst section 5.2), as a metal-only change with 16 of release 1.1's
+spare cells (doc/plan.rst section 12). `make rev2` applies eco/revision2.patch to a copy of the RTL,
+model and bench, synthesizes it, checks the start against release 1.1's committed digest, and runs
+the ECO on release 1.1's final database; signoff/plywood_eco.toml signs it off with a [frozen] table
+that holds every layer but Metal1 to Metal4 and Via1 to Via3. The development run of revision 2, run
+14 (runs/signoff_run14.rst), is described under Status; release 1.2 waits for its closing run.
+
 Release 1.1 adds spare cells to release 1.0, so that a later fix can be made in metal and vias only:
 43 groups of tied, don't-touch gates, delay cells, diodes and scan flip-flops in every region that
 the SRAMs bound (doc/plan.rst section 11). The RTL, outline, pad ring, macro places, power grid,
@@ -119,8 +127,37 @@ Closed:
   removed group and a flip-flop on the wrong clock. The spare table is doc/spare_table.csv
   (generated, run 13) and a hand-off view.
 
+Revision 2 (doc/plan.rst section 12), built and signed off in development only (run 14,
+runs/signoff_run14.rst):
+- Done: the interface text of revision 2 (doc/interface.rst section 5.2); eco/revision2.patch with the
+  RTL, model and bench changes and the new bench run `+test=late`, applied by `make rev2-source` to a
+  copy in build/rev2 and synthesized by `make rev2-synth`; the ECO stage (`make rev2`), which checks
+  its start against eco/release_1.1.digest, connects 16 spares in three south groups, moves the D
+  pins of the payload register's bits 2:0, routes only the new wiring in a copy with every other
+  wire held, splices it into release 1.1's database, redoes fill on Metal1 to Metal4 only and runs
+  `check_antennas` and the strict antenna deck; signoff/plywood_eco.toml; `make signoff` building
+  and signing off both revisions; CI running the revision 2 bench.
+- Shown failing once on a bad input: the digest check (`make check-rev2-digest-fault`), the clock
+  comparison (`make check-rev2-clocks-fault`), the spare check's used list (`make
+  check-rev2-spares-fault`), and the revision 2 bench on release 1.1's RTL and netlists (`make
+  check-rev2-bench-on-release`).
+- Release 1.1 rebuilt from a clean clone matches run 13's digest on every instance place and every
+  GDS layer, and signs off again with the same record (run 14a).
+
 Open:
-- Nothing stands in signoff/pending.
+- Release 1.2 is not declared: the closing `make signoff` from a clean clone with both
+  configurations, and the release runs, have not been run on the final ECO code.
+- Revision 2's spare check misses the plan's distance: with 16 spares used, six kinds in the south
+  region lie farther than 290 um from some logic cell (the worst, a nand2, 455 um), listed in
+  signoff/pending.
+- The GDS stage's segmentation fault of run 13 has its cause: `flow/finish_gds.py` hands its fill
+  check a Region that Python frees before the tiling processor reads it, so some runs crash and the
+  others read no drawn shapes at all. Release 1.1's fill check therefore never checked fill against
+  drawn metal; release 1.1 rests on the kit's DRC, which passed. Release 1.1's flow scripts are kept
+  as they are, so the fault stays there; eco/finish_gds_eco.py keeps its inputs alive and checks
+  fill against drawn metal on the changed layers itself.
+- New ECO wires keep the technology's spacing to clock wires, not the clock tree's wider
+  non-default spacing.
 - Listed weaknesses, none of them a missed target: three mutants survive the bench (doc/plan.rst
   section 10.2); sign-off reads the SRAMs, pads and bond pads as black boxes in DRC and LVS, and the
   release run leaves the kit's extra DRC rules out at this size; equivalence is proved with
@@ -133,9 +170,6 @@ Open:
   645 um from a spare buffer).
 - The tree stage prints over 1,000 warnings "STA-0101 object 'NULL' not found" during branch
   balancing, as in release 1.0; the balance reaches its window, and the cause was not traced.
-- On run 13 the GDS stage (`flow/finish_gds.py`) ended once in a segmentation fault after its last
-  fill layer, with no output; `make signoff` started again on the same build completed it with the
-  same shape counts. The cause was not traced.
 - The locked cell limit (62,000) is twice the specification's about 31,000 cells; the project plans
   43,070 with the spares (doc/plan.rst section 7.3).
 
@@ -151,8 +185,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants`, the flow through
-placement, `signoff run --early` on the placed database, the floorplan check and the spare check.
+It runs `signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants`, the revision 2
+bench (`signoff run signoff/plywood_eco.toml --only lock,design,bench` on the patched copy), the flow
+through placement, `signoff run --early` on the placed database, the floorplan check and the spare check.
 Other targets:
 
 | Target | What it does |
@@ -163,7 +198,7 @@ Other targets:
 | `make place` | synthesis, floorplan and placement in build/flow |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-spares` | holds the placed design's spare groups to doc/plan.rst section 11 |
-| `make signoff` | the flow to the routed database, `make eco`, `make gds`, the whole sign-off run with `--record`, the project's scripts and `make views`; about two and a half hours at eight threads; `make clean` first for a run from nothing |
+| `make signoff` | release 1.1: the flow to the routed database, `make eco`, `make gds`, the whole sign-off run with `--record`, the project's scripts and `make views`; revision 2 built meanwhile and signed off after it, with its scripts and views; about four hours at eight threads; `make clean` first for a run from nothing |
 | `make eco` | the two-round post-route ECO of the routed database into the eco variant |
 | `make gds` | seal ring and fill of a routed GDS into plywood.gds |
 | `make scripts` | reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`) and the strict antenna deck on a final database |
@@ -172,6 +207,9 @@ Other targets:
 | `make views` | the hand-off views of the signed-off database into build/views, each read back by a second tool |
 | `make repair-census` | repair buffers and tie cells of a final database by cause (a report) |
 | `make antenna-strict` | the kit's antenna deck without the diode credit, on the GDS before fill |
+| `make rev2` | revision 2: patched copy, its synthesis, the ECO on release 1.1's final database, final views, GDS and antenna checks, in build/rev2 and the rev2 variant |
+| `make rev2-scripts`, `make rev2-views` | the project's scripts and the hand-off views on revision 2, after its sign-off run |
+| `make check-rev2-digest-fault`, `check-rev2-clocks-fault`, `check-rev2-spares-fault`, `check-rev2-bench-on-release` | the revision 2 checks failing on bad inputs, and the revision 2 bench failing on release 1.1 |
 
 From a fresh clone, `make signoff` builds every result and then the views; `make views` alone needs
 a signed-off build in build/. Open items of the sign-off run stand in signoff/pending.
