@@ -724,18 +724,25 @@ Existing wires stay, tapped nets included. ``eco/revision2.py`` routes only the 
 1. ``edit`` connects the spares and moved pins on the start database. A net that lost a pin is routed
    again whole if it lies on the changed layers only (five ties and payload bit 1). Payload bits 0
    and 2 run on Metal5 from their drivers to the payload register, so that wiring goes with the moved
-   pin to ``eco_payload_0`` and ``eco_payload_2``: only the driver's own via stack is dropped, the
-   driver's net is routed again whole to its spare, and the new net gets a branch from its spare to
-   the wiring it inherits, so no held shape is left floating. The tie of south_g1 with a Metal5
-   jumper is trimmed: of its wiring on Metal1 to Metal4, every piece is dropped that its remaining
-   pins do not need, and metal that lands a held via stays with its patch.
+   pin to ``eco_payload_0`` and ``eco_payload_2`` as the new net's own metal: only the driver's own via
+   stack is dropped, and the driver's net is routed again whole to its spare. The tie of south_g1
+   with a Metal5 jumper is trimmed: of its wiring on Metal1 to Metal4, every piece is dropped that its
+   remaining pins do not need, and metal that lands a held via stays with its patch.
 2. ``route`` works on a copy read from DEF. Every net but the ones to route becomes fixed shapes. The
    new loads of each tapped net move onto a branch net, whose pin is the old wire inside a window of
-   0.4 um round the three pieces of Metal2 to Metal4 nearest to the loads. The old wire outside the
-   windows is held, so the branch lands on the old wire and no other net can pass there. Global and
-   detailed routing then run on Metal2 to Metal4 and must end with no violation.
+   0.4 um round the three pieces of Metal2 to Metal4 wire segment nearest to the loads, at least
+   1.6 um from a via or patch where the net allows it (extraction joins a branch that ends on a wire
+   segment, but not one that ends inside a via patch). The old wire outside the windows is held, so
+   the branch lands on the old wire and no other net can pass there. The two new payload nets are
+   routed whole from their spares to the moved pins: global routing sees the inherited Metal5 wiring
+   as held metal of another net, and detailed routing as the net's own fixed metal, so no held shape
+   is left floating. Global and detailed routing then run on Metal2 to Metal4 and must end with no
+   violation, apart from a new payload net overlapping its own inherited wiring, which is one piece
+   of metal once spliced.
 3. ``splice`` copies the routed wiring into the edited database: each branch is appended to its
-   tapped net's wire and each new or rerouted net gets its own.
+   tapped net's wire, each new or rerouted net gets its own, and the routes of the two new payload
+   nets are appended to their inherited wiring, less any via that the router laid on one the inherited
+   wiring already has.
 
 The planned length of a branch is the distance from its loads to the nearest old wire: 10 to 34 um
 for fo and write, 97 to 184 um for most, and 203 um for write_rows. LATE has two branches, about
