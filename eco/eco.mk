@@ -119,10 +119,12 @@ REV2_SCRIPT_VARS = SCRIPTS_BUILD=$(REV2_SCRIPTS) SCRIPTS_RESULTS=$(REV2_RESULT) 
 .PHONY: rev2-scripts rev2-views rev2-compare-clocks check-rev2-clocks-fault
 
 rev2-scripts:
+	status=0; \
 	$(MAKE) --no-print-directory -k reset-sim clock-report hold-area utilization current-density \
-	  scan-flush spares $(REV2_SCRIPT_VARS)
-	$(MAKE) --no-print-directory rev2-compare-clocks
-	$(MAKE) --no-print-directory rev2-spare-table
+	  scan-flush spares $(REV2_SCRIPT_VARS) || status=1; \
+	$(MAKE) --no-print-directory rev2-compare-clocks || status=1; \
+	$(MAKE) --no-print-directory rev2-spare-table || status=1; \
+	exit $$status
 
 rev2-compare-clocks:
 	$(PYTHON) eco/compare_clocks.py --release $(BUILD)/scripts/clock_report/clock_report.txt \

@@ -93,3 +93,23 @@ same function with one load. A second result then had partial parasitics on ``ec
 branch ended inside a via's patch, which extraction does not join, so branches now land on wire
 segments only. Each fix was checked on the result with sign-off's ``frozen``, ``parasitics``,
 ``electrical`` and ``slack``, which passed, with ``nets_rerouted`` at 37.
+
+4 Sign-off of the development results
+=====================================
+
+A whole ``signoff run signoff/plywood_eco.toml`` on the development result of fea44a3 gave 28 passed
+and three failed: ``record`` (no ``plywood-rev2`` rows in runs/signoff.csv yet), and ``routing`` and
+``drc`` on one same-net Metal2 spacing at (1087.36, 1088.83) um, beside the D pin of
+``tag_payload_q[0]``, where the branch from the spare met the Metal5 wiring that payload bit 0
+inherits. Mutants (the same three survivors), coverage, gate simulation (24 of 24), equivalence with
+the patched synthesis, rtl, LVS (24 of 24), IR drop and power passed. The project's scripts on that
+result: reset simulation, hold-buffer area (2.43%), utilization (52.04%), scan flush and current
+density passed, the clock comparison with release 1.1 passed (1 ps), and the spare check failed on
+distance only (signoff/pending).
+
+The new payload nets are therefore routed whole from their spares to the moved pins, with the
+inherited wiring as the net's own fixed metal in detailed routing (plan section 12.4). On that result
+(0fa6b16), sign-off's ``routing``, ``parasitics``, ``electrical``, ``slack``, ``frozen`` and ``antenna``
+checks passed, with 37 nets rerouted, no cell added, removed, moved or resized, setup +0.062 ns and hold
++0.026 ns. DRC and LVS were not run on it in development; the closing run, run 15
+(runs/signoff_run15.rst), ran every check.
