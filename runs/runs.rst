@@ -28,6 +28,9 @@ did not reach.
    12   f5eccd0+  signoff  +0.092       0.000        met        +0.027  0         0      52.75%       ``signoff_run12.rst``
    13a  b7a1f31   route    +0.062       0.000        --         +0.026  0         0      --           ``signoff_run13.rst``
    13   b7a1f31   signoff  +0.062       0.000        met        +0.026  0         0      52.04%       ``signoff_run13.rst``
+   14a  74db45d   signoff  +0.062       0.000        met        +0.026  0         0      52.04%       ``signoff_run14.rst``
+   14   fea44a3   signoff  +0.062       0.000        met        +0.026  --        1      52.04%       ``signoff_run14.rst``
+   15   0fa6b16   signoff  +0.062       0.000        met        +0.026  0         0      52.04%       ``signoff_run15.rst``
    ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in
@@ -49,7 +52,12 @@ Run 12 is the closing run of release 1.1 (flow to the clock trees at a417f1d, gl
 f5eccd0); it passed sign-off and the release run, but the project's clock report misses core insertion
 and skew, so release 1.1 is not declared. Run 13 is the closing run of release 1.1 at b7a1f31, with a
 clock tree of its own in each SRAM channel; run 13a tried that change first, from run 12's placement
-to the post-route ECO (its slack and hold are the ECO's own extraction). Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
+to the post-route ECO (its slack and hold are the ECO's own extraction). Run 14a rebuilt release 1.1 from a clean clone and matched run 13's digest; run 14 is the
+development run of revision 2, the metal-only ECO on release 1.1 (its figures are the sign-off run on
+the fea44a3 result, whose one DRC marker was a same-net Metal2 spacing in the new wiring; the ECO has
+no global route of its own over the whole chip). Run 15 is the closing run of release 1.2: ``make
+signoff`` from a clean clone of 0fa6b16 building release 1.1 and revision 2 and signing off both; its
+row gives revision 2, whose figures equal release 1.1's in the same run. Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
 fill script; it decided nothing and has no record. From run 3 on, the flow times
 ``constraints/flow.sdc`` and stitches the four scan chains; the figures are the same against
 ``constraints/func.sdc``.

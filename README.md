@@ -22,13 +22,13 @@ signoff/plywood.toml --release` on that build ended `SIGNOFF PASS plywood: 30 pa
 `SIGNOFF PASS` from the `signoff` command counts as sign-off. Release 1.0 (08feb1a) stays
 buildable, as given under Use.
 
-**Revision 2 is built but not released.** It adds the LATE warning flag in STATUS bit 2 and reads
-REVISION as 0x02 (doc/interface.rst section 5.2), as a metal-only change with 16 of release 1.1's
-spare cells (doc/plan.rst section 12). `make rev2` applies eco/revision2.patch to a copy of the RTL,
-model and bench, synthesizes it, checks the start against release 1.1's committed digest, and runs
-the ECO on release 1.1's final database; signoff/plywood_eco.toml signs it off with a [frozen] table
-that holds every layer but Metal1 to Metal4 and Via1 to Via3. The development run of revision 2, run
-14 (runs/signoff_run14.rst), is described under Status; release 1.2 waits for its closing run.
+**Revision 2 is signed off and waits for its release run.** It adds the LATE warning flag in STATUS
+bit 2 and reads REVISION as 0x02 (doc/interface.rst section 5.2), as a metal-only change with 16 of
+release 1.1's spare cells (doc/plan.rst section 12). Run 15, `make signoff` from a clean clone of
+0fa6b16 beside the locked limits, ended `SIGNOFF PASS plywood: 29 passed` and `SIGNOFF PASS
+plywood-rev2: 30 passed`, and its `--record` is runs/signoff.csv (a8052f0); the release run of
+release 1.1 passed on that build, and the release run of revision 2 had not ended at this commit
+(runs/signoff_run15.rst). Release 1.2 is not declared until it passes.
 
 Release 1.1 adds spare cells to release 1.0, so that a later fix can be made in metal and vias only:
 43 groups of tied, don't-touch gates, delay cells, diodes and scan flip-flops in every region that
@@ -145,8 +145,8 @@ runs/signoff_run14.rst):
   GDS layer, and signs off again with the same record (run 14a).
 
 Open:
-- Release 1.2 is not declared: the closing `make signoff` from a clean clone with both
-  configurations, and the release runs, have not been run on the final ECO code.
+- Release 1.2 is not declared: the release run of revision 2 on run 15's build had not ended at this
+  commit.
 - Revision 2's spare check misses the plan's distance: with 16 spares used, six kinds in the south
   region lie farther than 290 um from some logic cell (the worst, a nand2, 455 um), listed in
   signoff/pending.
