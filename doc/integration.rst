@@ -254,6 +254,12 @@ are copies of sign-off's own extraction, and the clock report is the one that
 ``scripts/clock_report.py`` wrote for the same database. The figures below are from the run 13
 database, except where a table names another run.
 
+Revision 2 (release 1.2) has the same views, built by ``make rev2-views`` from its own database and
+sign-off's extraction of it into ``build/views_rev2``. In run 15 its pad list and clock-to-out band
+equal release 1.1's line for line below their header, and its two SDC files are the same files; the
+netlists, SPEF, Liberty models, LEF abstract, GDS and spare table differ by the change, so the tables
+below hold for both revisions.
+
 7.1 Views
 ---------
 

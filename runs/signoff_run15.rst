@@ -96,7 +96,9 @@ other groups' kinds and counts less the used spares; and it failed the distance:
 That miss stands in signoff/pending; it made ``make rev2-scripts``, and so ``make signoff``, exit with
 status 1 (``make signoff: release pass``, ``make signoff: rev2 fail``). The spare table of revision 2
 (build/rev2/spare_table_rev2.csv) and ``make rev2-views`` (build/views_rev2) were written, and the
-views were read back.
+views were read back. Their generated headers name the commit as ``e401992-dirty``, since the
+sign-off run's ``--record`` had just changed runs/signoff.csv in the clone. Revision 2's pad list and
+clock-to-out band equal release 1.1's below that header, and its SDC files are the same files.
 
 4 Before and after
 ==================
@@ -141,7 +143,9 @@ running to save time, reached ``record`` before the sign-off run had written its
 there alone: ``SIGNOFF FAIL plywood-rev2 (not signed off): 30 passed; failed: record`` ("runs/signoff.csv
 has no row for plywood-rev2"). It was run again after the commit of the record:
 
-@@REV2RELEASE@@
+``SIGNOFF PASS plywood-rev2: 31 passed; not applicable: rebuilt, levels, faults``, with ``record`` 19
+of 19, ``goals`` 8 of 8, DRC 3 of 3 in 1,534 s and LVS 24 of 24 in 2,043 s. Release 1.2 is declared
+from this build and record (a8052f0).
 
 6 What was not run
 ==================

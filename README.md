@@ -4,33 +4,42 @@ PLYWOOD-BDD is a Bragg disk detector for event-driven 4D-STEM cameras, built in 
 programmable 7 x 7 template into a rolling accumulator window around every electron hit of a 256 x 256
 frame, finds the local maxima above a threshold row by row, and sends each maximum as an 8.4
 sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock, ten two-port SRAMs,
-72 pads and about 42,200 standard cells as placed, 719 of them spare cells for fixes in metal, on a
-die of 2.49 x 2.73 mm.
+72 pads and about 42,200 standard cells as placed, 719 of them spare cells for fixes in metal (16 in
+use since revision 2), on a die of 2.49 x 2.73 mm.
 
-<img src="runs/pictures/route_run13.png" width="360" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="360" alt="spare groups, run 13">
+<img src="runs/pictures/route_run13.png" width="300" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="300" alt="spare groups, run 13"> <img src="runs/pictures/branches_run15.png" width="225" alt="revision 2 wiring, run 15">
 
 The pictures show the release 1.1 database (run 13) after routing and the ECO: on the left hit FIFO
 and peak FIFO at the top, the eight accumulator banks in two columns with their channels, and the
-logic in the spine and the south; on the right the 43 spare groups (green) over the Metal2 routing.
+logic in the spine and the south; in the middle the 43 spare groups (green) over the Metal2 routing.
+On the right, revision 2's change in run 15, over about 370 x 490 um of the south logic: new and
+rerouted nets yellow, tapped nets cyan with their release wiring, used spares red and the other
+spares of their groups magenta.
 
-**Release 1.1 (commit 11791c5) is the signed-off release.** Its closing run, run 13, is `make
-signoff` from a clean clone of b7a1f31 beside the locked limits: it ended `SIGNOFF PASS plywood: 29
-passed`, every project script passed (clock report, strict antenna deck, reset simulation,
-hold-buffer area, utilization, current density, scan flush, spare check) and `make views` built and
-read back every view. Its `--record` is runs/signoff.csv, committed as 11791c5, and `signoff run
-signoff/plywood.toml --release` on that build ended `SIGNOFF PASS plywood: 30 passed`, with `record` passing 19 of 19 figures (runs/signoff_run13.rst). Only
-`SIGNOFF PASS` from the `signoff` command counts as sign-off. Release 1.0 (08feb1a) stays
-buildable, as given under Use.
+**Release 1.2 (commit a8052f0) is the signed-off release.** It is revision 2 of the chip: release
+1.1 with the LATE warning flag in STATUS bit 2 and REVISION read as 0x02 (doc/interface.rst section
+5.2), made in metal and vias only with 16 of release 1.1's spare cells (doc/plan.rst section 12).
+Its closing run, run 15, is `make signoff` from a clean clone of 0fa6b16 beside the locked limits,
+on a machine with no earlier build. It built release 1.1 from the RTL, found it equal to run 13 on
+every instance place and every GDS layer (eco/release_1.1.digest), built revision 2 on it, and signed
+off both: `SIGNOFF PASS plywood: 29 passed` and `SIGNOFF PASS plywood-rev2: 30 passed`. Its
+`--record` is runs/signoff.csv, committed as a8052f0. `signoff run ... --release` on that build
+ended `SIGNOFF PASS plywood: 30 passed` and `SIGNOFF PASS plywood-rev2: 31 passed`, with `record`
+passing 19 of 19 figures on each (runs/signoff_run15.rst). Only `SIGNOFF PASS` from the `signoff` command counts as sign-off.
+Every project script passed on both revisions but one: on revision 2 the spare check misses the
+plan's distance for the spares that remain, since 16 of them are now used (listed under Open), so
+`make signoff` exited with status 1 on that script. Release 1.1 (11791c5) and release 1.0 (08feb1a)
+stay buildable, as given under Use.
 
-**Revision 2 is signed off and waits for its release run.** It adds the LATE warning flag in STATUS
-bit 2 and reads REVISION as 0x02 (doc/interface.rst section 5.2), as a metal-only change with 16 of
-release 1.1's spare cells (doc/plan.rst section 12). Run 15, `make signoff` from a clean clone of
-0fa6b16 beside the locked limits, ended `SIGNOFF PASS plywood: 29 passed` and `SIGNOFF PASS
-plywood-rev2: 30 passed`, and its `--record` is runs/signoff.csv (a8052f0); the release run of
-release 1.1 passed on that build, and the release run of revision 2 had not ended at this commit
-(runs/signoff_run15.rst). Release 1.2 is not declared until it passes.
+What changed from release 1.1: STATUS bit 2 (LATE, set by a configuration write to TEMPLATE, ROWS
+or a threshold while a frame is open, cleared by writing 1 to it or by reset) and REVISION 0x02.
+Nothing else changes: the RTL change is eco/revision2.patch, applied to a copy at build time, and the
+chip is release 1.1's database with 16 spares connected, the D pins of the payload register's bits
+2:0 moved, and 37 nets whose wiring changed on Metal1 to Metal4 and Via1 to Via3. No cell was added,
+removed, moved or resized, and every other layer, the clock trees, pads and fill elsewhere are
+release 1.1's (signoff/plywood_eco.toml, [frozen]).
 
-Release 1.1 adds spare cells to release 1.0, so that a later fix can be made in metal and vias only:
+Release 1.1 (11791c5, run 13) added spare cells to release 1.0, so that a later fix can be made in metal and vias only:
 43 groups of tied, don't-touch gates, delay cells, diodes and scan flip-flops in every region that
 the SRAMs bound (doc/plan.rst section 11). The RTL, outline, pad ring, macro places, power grid,
 constraints and function are those of release 1.0. The flow gained a clock tree of its own for the
@@ -62,37 +71,39 @@ trees met both limits with margin (runs/signoff_run13.rst, doc/design_review.rst
 
 ## Targets and measured results
 
-The table gives each target of the specification against the figure measured on release 1.1, run
-13 (`make signoff` in a clean clone of b7a1f31 beside the locked limits, runs/signoff_run13.rst).
-Slack is sign-off's worst over both modes and three corners with extracted parasitics.
+The table gives each target of the specification against the figures measured on release 1.2
+(revision 2) and release 1.1 in run 15 (`make signoff` in a clean clone of 0fa6b16 beside the locked
+limits, runs/signoff_run15.rst); release 1.1's figures equal those of its own closing run, run 13
+(b7a1f31). Slack is sign-off's worst over both modes and three corners with extracted parasitics.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Release 1.2, revision 2 (run 15) | Release 1.1 (run 15, as run 13) |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup +0.062 ns | run 13, b7a1f31 |
-| I/O clock | 50 MHz (20 ns) | met within the same figure | run 13, b7a1f31 |
-| hold, extracted | 0 | +0.026 ns, fast corner | run 13, b7a1f31 |
-| cycles per hit (workload) | at most 4.1 | 4.007 | run 13, b7a1f31 (`goals`) |
-| row drain | 768 / FILTER_WIDTH | 96.22 cycles (width 8) | run 13, b7a1f31 (bench) |
-| coverage | 90% lines and branches | passes (3 of 3 items) | run 13, b7a1f31 |
-| mutants | 85% of 30, 70% of 20 | passes, three known survivors (doc/plan.rst section 10.2) | run 13, b7a1f31 |
-| die outline | 2,491.68 x 2,725.38 um (goal `die_area_um2`) | 6,790,775 um2 | run 13, b7a1f31 (`goals`) |
-| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,173 | run 13 (`make utilization`) |
-| utilization | 52% | 52.04% (standard cells and macros over the core) | run 13 |
-| spare cells | about 1% of standard-cell area, every logic cell within the plan's distance (doc/plan.rst section 11) | 1.07%; every gate and flip-flop within 265 um routed of each planned kind (limit 290 um) | run 13 (`make spares`) |
-| global route overflow | none | 0 | run 13, b7a1f31 |
-| detailed route | no violation | 0 | run 13 |
-| slew, capacitance, fanout | Liberty limits | met (electrical passes) | run 13, b7a1f31 |
-| insertion delay | at most 3.5 ns | 2.859 ns core, 1.593 ns I/O (slow corner) | run 13 (clock report) |
-| clock skew | 0.6 ns core, 0.8 ns I/O | 0.454 ns core (fast 0.217 ns), 0.179 ns I/O (slow, common path credited) | run 13 (clock report) |
-| hold buffers | under 8% of cell area | 2.43% (1,302 delay cells) | run 13 |
-| static IR drop | at most 3% | 0.47% / 0.42% | run 13, b7a1f31 |
-| power | on the workload | 88.1 mW, typical corner | run 13, b7a1f31 |
-| current density | technology LEF limits | 0 segments over (Metal1 at 21.7%) | run 13 |
-| scan flush | all four chains | pass, chains of 2,654, 2,653, 2,653 and 235 | run 13 |
-| reset simulation | no control output unknown | pass on the final netlist | run 13 |
-| antennas, kit deck without diode credit | ratio at most 200 | 0 markers (`make antenna-strict`) | run 13 |
-| DRC with density | clean | clean, fill and seal ring in | run 13, b7a1f31 |
-| LVS | clean | 24 of 24 items | run 13, b7a1f31 |
+| core clock | 137 MHz (7.299 ns) | setup +0.062 ns | setup +0.062 ns |
+| I/O clock | 50 MHz (20 ns) | met within the same figure | met within the same figure |
+| hold, extracted | 0 | +0.026 ns, fast corner | +0.026 ns, fast corner |
+| function | doc/interface.rst | bench 12 runs with `late` (15 cases), equivalence with the patched synthesis, gate simulation 24 of 24 | bench 11 runs, equivalence, gate simulation 22 of 22 |
+| cycles per hit (workload) | at most 4.1 | 4.007 | 4.007 |
+| row drain | 768 / FILTER_WIDTH | 96.22 cycles (width 8) | 96.22 cycles (width 8) |
+| coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) |
+| mutants | 85% of 30, 70% of 20 | passes, three known survivors | passes, three known survivors (doc/plan.rst section 10.2) |
+| die outline | 2,491.68 x 2,725.38 um (goal `die_area_um2`) | 6,790,775 um2 | 6,790,775 um2 |
+| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,173, 16 spares in use | 42,173 |
+| metal-only change | no cell added, removed, moved or resized; at most 40 nets rerouted (doc/plan.rst section 12) | 0 cells added, removed, moved or resized; 37 nets rerouted; 0 changes on every held layer (frozen, goals) | -- |
+| utilization | 52% | 52.04% | 52.04% |
+| spare cells | every logic cell within the plan's distance of each kind (doc/plan.rst section 11) | miss: 703 spares left; six kinds in the south over 290 um (worst a nand2, 455 um) | every gate and flip-flop within 265 um (limit 290 um) |
+| global route overflow, detailed route | none, no violation | ECO route 0 violations; routing check passes | 0, 0 |
+| slew, capacitance, fanout | Liberty limits | met (electrical passes) | met |
+| insertion delay | at most 3.5 ns | 2.859 ns core, 1.593 ns I/O (slow); every clock figure within 0.001 ns of release 1.1 | 2.859 ns core, 1.593 ns I/O (slow) |
+| clock skew | 0.6 ns core, 0.8 ns I/O | 0.454 ns core, 0.179 ns I/O (slow, common path credited) | 0.454 ns core, 0.179 ns I/O (slow, common path credited) |
+| hold buffers | under 8% of cell area | 2.43% | 2.43% (1,302 delay cells) |
+| static IR drop | at most 3% | 0.47% / 0.42% | 0.47% / 0.42% |
+| power | on the workload | 88.08 mW, typical corner | 88.07 mW, typical corner |
+| current density | technology LEF limits | 0 segments over | 0 segments over |
+| scan flush | all four chains | pass, all four chains | pass, chains of 2,654, 2,653, 2,653 and 235 |
+| reset simulation | no control output unknown | pass on the final netlist | pass on the final netlist |
+| antennas, kit deck without diode credit | ratio at most 200 | 0 markers; `check_antennas` 0 nets | 0 markers |
+| DRC with density | clean | clean, fill and seal ring in | clean, fill and seal ring in |
+| LVS | clean | 24 of 24 items | 24 of 24 items |
 
 ## Status
 
@@ -127,8 +138,8 @@ Closed:
   removed group and a flip-flop on the wrong clock. The spare table is doc/spare_table.csv
   (generated, run 13) and a hand-off view.
 
-Revision 2 (doc/plan.rst section 12), built and signed off in development only (run 14,
-runs/signoff_run14.rst):
+Revision 2 (doc/plan.rst section 12), release 1.2 (development run 14, closing run 15;
+runs/signoff_run14.rst, runs/signoff_run15.rst):
 - Done: the interface text of revision 2 (doc/interface.rst section 5.2); eco/revision2.patch with the
   RTL, model and bench changes and the new bench run `+test=late`, applied by `make rev2-source` to a
   copy in build/rev2 and synthesized by `make rev2-synth`; the ECO stage (`make rev2`), which checks
@@ -142,14 +153,18 @@ runs/signoff_run14.rst):
   check-rev2-spares-fault`), and the revision 2 bench on release 1.1's RTL and netlists (`make
   check-rev2-bench-on-release`).
 - Release 1.1 rebuilt from a clean clone matches run 13's digest on every instance place and every
-  GDS layer, and signs off again with the same record (run 14a).
+  GDS layer, and signs off again with the same record (run 14a, and run 15 on a machine with no
+  earlier build).
+- Run 15: both configurations `SIGNOFF PASS` from one `make signoff`, both release runs `SIGNOFF
+  PASS` with `record` passing, every project script on both revisions passing but revision 2's spare
+  distance (below), and the views of both revisions built and read back.
+- The cause of the GDS stage's segmentation fault in run 13 (below); run 15's GDS stage ran through.
 
 Open:
-- Release 1.2 is not declared: the release run of revision 2 on run 15's build had not ended at this
-  commit.
 - Revision 2's spare check misses the plan's distance: with 16 spares used, six kinds in the south
-  region lie farther than 290 um from some logic cell (the worst, a nand2, 455 um), listed in
-  signoff/pending.
+  region lie farther than 290 um from some logic cell (the worst, a nand2, 455 um; runs 14 and 15),
+  listed in signoff/pending. `make signoff` exits with status 1 on it, after both sign-off runs have
+  passed.
 - The GDS stage's segmentation fault of run 13 has its cause: `flow/finish_gds.py` hands its fill
   check a Region that Python frees before the tiling processor reads it, so some runs crash and the
   others read no drawn shapes at all. Release 1.1's fill check therefore never checked fill against
@@ -198,7 +213,7 @@ Other targets:
 | `make place` | synthesis, floorplan and placement in build/flow |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-spares` | holds the placed design's spare groups to doc/plan.rst section 11 |
-| `make signoff` | release 1.1: the flow to the routed database, `make eco`, `make gds`, the whole sign-off run with `--record`, the project's scripts and `make views`; revision 2 built meanwhile and signed off after it, with its scripts and views; about four hours at eight threads; `make clean` first for a run from nothing |
+| `make signoff` | release 1.1: the flow to the routed database, `make eco`, `make gds`, the whole sign-off run with `--record`, the project's scripts and `make views`; revision 2 (release 1.2) built meanwhile and signed off after it, with its scripts and views; about six hours at eight threads (run 15: 343 minutes); `make clean` first for a run from nothing |
 | `make eco` | the two-round post-route ECO of the routed database into the eco variant |
 | `make gds` | seal ring and fill of a routed GDS into plywood.gds |
 | `make scripts` | reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`) and the strict antenna deck on a final database |
@@ -211,11 +226,21 @@ Other targets:
 | `make rev2-scripts`, `make rev2-views` | the project's scripts and the hand-off views on revision 2, after its sign-off run |
 | `make check-rev2-digest-fault`, `check-rev2-clocks-fault`, `check-rev2-spares-fault`, `check-rev2-bench-on-release` | the revision 2 checks failing on bad inputs, and the revision 2 bench failing on release 1.1 |
 
-From a fresh clone, `make signoff` builds every result and then the views; `make views` alone needs
-a signed-off build in build/. Open items of the sign-off run stand in signoff/pending.
+Release 1.2 is built from a fresh clone beside the locked limits:
+
+    make signoff
+    signoff run signoff/plywood.toml --release
+    signoff run signoff/plywood_eco.toml --release
+
+`make signoff` builds release 1.1 and revision 2 and every result, and then the views of both: those
+of release 1.2 (revision 2) in build/views_rev2, those of release 1.1 in build/views (GDS, netlists,
+SDC of each mode, SPEF and Liberty models at three corners, LEF abstract, pad list, spare table,
+clock report and clock-to-out band; doc/integration.rst section 7). `make views` and `make rev2-views`
+alone need a signed-off build in build/. Open items of the sign-off runs stand in signoff/pending.
 
 Release 1.1 is built the same way from a fresh clone beside the locked limits at its commit (`git
-checkout 11791c5`, `make signoff`, then `signoff run signoff/plywood.toml --release`). Release 1.0
+checkout 11791c5`, `make signoff`, then `signoff run signoff/plywood.toml --release`); at any later
+commit, `make signoff` also builds it, as the start of revision 2, into build/views. Release 1.0
 (no spare cells) stays buildable from its commit: clone the repository beside the locked limits, as
 for release 1.1, then
 
