@@ -49,7 +49,8 @@
       "+test=drain_stall +seed=8",
       "+test=random_a +seed=6",
       "+test=random_b +seed=7",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=late"
     ],
     "defines": ["FUNCTIONAL"],
     "timescale": "1ns/1ps"

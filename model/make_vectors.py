@@ -11,8 +11,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from reference import (ADDRESS_CONTROL, ADDRESS_IDENTIFICATION, ADDRESS_REVISION, ADDRESS_ROWS,
-                       ADDRESS_STATUS, ADDRESS_THRESHOLD_HIGH, ADDRESS_THRESHOLD_LOW, HIT, Plywood,
-                       config_read, config_write, describe, end_of_frame, hit)
+                       ADDRESS_STATUS, ADDRESS_THRESHOLD_HIGH, ADDRESS_THRESHOLD_LOW, HIT, STATUS_LATE,
+                       Plywood, config_read, config_write, describe, end_of_frame, hit)
 
 # ----------------------------------------------------------------------------
 # Stimulus entries: bits 31:28 select the operation
@@ -92,7 +92,7 @@ class Vectors:
 
     def sync(self):
         self.send([config_read(ADDRESS_STATUS)])
-        status = self.chip.status
+        status = self.chip.status_output
         self.entries.append((OP_SYNC << 28) | ((1 if status else 0) << 24) | self.records_so_far())
         self.budget_ns += 10 * IO_PERIOD_NS
 
@@ -822,6 +822,213 @@ def make_model_cases(name="model_cases", cases=MODEL_CASES):
     vectors.write()
 
 
+# ----------------------------------------------------------------------------
+# Late configuration flag
+# ----------------------------------------------------------------------------
+
+def marker_template(row_offset, column_offset):
+    # The second coefficient pulls the centroid, so the records show which template was used
+    template = centre_template(60)
+    template[3 + row_offset][3 + column_offset] = 20
+    return template
+
+
+def status_reads(vectors, *values):
+    words = []
+    for value in values:
+        words += [config_write(ADDRESS_STATUS, value), config_read(ADDRESS_STATUS)]
+    vectors.send(words)
+
+
+def clear_late(vectors):
+    vectors.send([config_write(ADDRESS_STATUS, STATUS_LATE)])
+    vectors.sync()
+
+
+# The frame before ends in a drain of every row, so the words that follow wait in
+# the hit FIFO and the core processes them back to back
+def hold_core(vectors):
+    vectors.send([hit(128, 128), end_of_frame()])
+
+
+def make_late():
+    vectors = Vectors("late", "late configuration flag in STATUS bit 2")
+    vectors.ready(READY_HIGH)
+
+    vectors.case("REVISION reads 0x02, STATUS reads zero after reset")
+    vectors.send([config_read(ADDRESS_REVISION), config_read(ADDRESS_IDENTIFICATION), config_read(ADDRESS_STATUS)])
+    vectors.sync()
+
+    vectors.case("writes between the end-of-frame words of empty frames leave LATE clear")
+    configure(vectors, marker_template(-1, 0), 30, 7)
+    vectors.send([end_of_frame(), config_write(ADDRESS_ROWS, 2), end_of_frame(), end_of_frame(),
+                  config_write(ADDRESS_THRESHOLD_LOW, 31), config_write(ADDRESS_THRESHOLD_HIGH, 0),
+                  config_write(7 * 3 + 3, 61), end_of_frame(), config_read(ADDRESS_STATUS)])
+    vectors.sync()
+
+    vectors.case("writes right before the first hit and right after the end-of-frame word leave LATE clear")
+    hold_core(vectors)
+    vectors.send(template_words(marker_template(0, 1)) + threshold_words(30) + [rows_word(5), hit(20, 40),
+                 hit(40, 100), end_of_frame(), config_write(7 * 3 + 4, 0), config_write(ADDRESS_ROWS, 3),
+                 config_write(ADDRESS_THRESHOLD_LOW, 29), config_write(ADDRESS_THRESHOLD_HIGH, 0),
+                 config_read(ADDRESS_STATUS), hit(20, 40), end_of_frame()])
+    vectors.sync()
+
+    vectors.case("CONTROL and STATUS writes and register reads within a frame leave LATE clear")
+    vectors.send([hit(20, 40), config_write(ADDRESS_CONTROL, 0x00), config_write(ADDRESS_CONTROL, 0x01),
+                  config_write(ADDRESS_STATUS, 0x00), config_write(ADDRESS_STATUS, 0xFF),
+                  config_read(0), config_read(ADDRESS_ROWS), config_read(ADDRESS_THRESHOLD_LOW),
+                  config_read(ADDRESS_THRESHOLD_HIGH), config_read(ADDRESS_STATUS), hit(60, 100)])
+    vectors.sync()
+    vectors.send([end_of_frame(), config_read(ADDRESS_STATUS)])
+    vectors.sync()
+
+    vectors.case("unmapped and read-only writes within a frame set ADDRESS, not LATE")
+    vectors.send([hit(20, 40), config_write(0x31, 0x11), config_write(0x3F, 0x22), config_write(ADDRESS_IDENTIFICATION, 0),
+                  config_write(ADDRESS_REVISION, 0), config_read(ADDRESS_STATUS), end_of_frame()])
+    vectors.sync()
+    status_reads(vectors, 0x02)
+    vectors.sync()
+
+    vectors.case("TEMPLATE write right after the first hit sets LATE and is used from the next frame")
+    configure(vectors, marker_template(-1, 0), 30, 7)
+    hold_core(vectors)
+    vectors.send([config_read(ADDRESS_STATUS), hit(20, 40), config_write(7 * 2 + 3, 0), config_write(7 * 4 + 3, 20),
+                  config_read(ADDRESS_STATUS), config_read(7 * 4 + 3), hit(40, 100), end_of_frame(),
+                  config_read(ADDRESS_STATUS), hit(20, 40), hit(40, 100), end_of_frame()])
+    vectors.sync()
+    clear_late(vectors)
+
+    vectors.case("TEMPLATE writes to 0x00 and 0x30 after a first hit at row 200, with a clear in between")
+    hold_core(vectors)
+    vectors.send([hit(200, 40), config_write(0x00, 0), config_read(ADDRESS_STATUS)])
+    status_reads(vectors, STATUS_LATE)
+    vectors.send([config_write(0x30, 0), config_read(ADDRESS_STATUS), end_of_frame()])
+    vectors.sync()
+    clear_late(vectors)
+
+    vectors.case("ROWS write within a frame sets LATE and is used from the next frame")
+    configure(vectors, tilted_template(), 15, 7)
+    vectors.send([hit(30, 50), hit(31, 52), config_write(ADDRESS_ROWS, 0), config_read(ADDRESS_ROWS),
+                  config_read(ADDRESS_STATUS), hit(60, 80), hit(120, 7), end_of_frame()])
+    vectors.send([hit(30, 50), hit(31, 52), hit(60, 80), hit(120, 7), end_of_frame()])
+    vectors.sync()
+    clear_late(vectors)
+
+    vectors.case("THRESHOLD_LOW write right before the end-of-frame word sets LATE and is used from the next frame")
+    configure(vectors, centre_template(50), 40, 3)
+    hold_core(vectors)
+    vectors.send([hit(10, 10), hit(50, 50), config_write(ADDRESS_THRESHOLD_LOW, 60), end_of_frame(),
+                  config_read(ADDRESS_STATUS), hit(10, 10), hit(50, 50), end_of_frame()])
+    vectors.sync()
+    clear_late(vectors)
+
+    vectors.case("THRESHOLD_HIGH write after a dropped hit sets LATE beside ORDER and is used from the next frame")
+    configure(vectors, centre_template(50), 40, 3)
+    vectors.send([hit(10, 10), hit(5, 5), config_write(ADDRESS_THRESHOLD_HIGH, 0x01), config_read(ADDRESS_STATUS),
+                  hit(200, 30), end_of_frame(), hit(10, 10), hit(200, 30), end_of_frame()])
+    vectors.sync()
+    status_reads(vectors, 0x01)
+    vectors.sync()
+    clear_late(vectors)
+
+    vectors.case("STATUS writes of 0 and of 1 to bits 0, 1 and 7:3 keep LATE, 1 to bit 2 clears it")
+    configure(vectors, centre_template(50), 40, 3)
+    vectors.send([hit(10, 10), hit(5, 5), config_write(ADDRESS_THRESHOLD_LOW, 41), config_read(0x31)])
+    vectors.sync()
+    status_reads(vectors, 0x00, 0x01)
+    vectors.sync()
+    status_reads(vectors, 0x02)
+    vectors.sync()
+    status_reads(vectors, 0xF8, 0x03)
+    vectors.send([end_of_frame()])
+    vectors.sync()
+    status_reads(vectors, 0x04)
+    vectors.sync()
+    vectors.send([hit(10, 10), hit(5, 5), config_write(ADDRESS_ROWS, 1), config_read(0x31)])
+    status_reads(vectors, 0x04)
+    vectors.sync()
+    status_reads(vectors, 0xFF)
+    vectors.send([end_of_frame()])
+    vectors.sync()
+
+    vectors.case("random register writes, STATUS clears and reads within and between frames")
+    generator = random.Random(505)
+    vectors.gaps(48)
+    vectors.ready(READY_RANDOM, 80)
+    configure(vectors, disk_template(40, 2.0, 3), 25, 5)
+    for frame in range(4):
+        words = []
+        row = generator.randint(0, 40)
+        for _ in range(generator.randint(30, 60)):
+            choice = generator.random()
+            if choice < 0.10:
+                address = generator.choice([generator.randint(0, 48), ADDRESS_ROWS, ADDRESS_THRESHOLD_LOW,
+                                            ADDRESS_THRESHOLD_HIGH, ADDRESS_CONTROL])
+                value = generator.randint(0, 255)
+                if address < 49:
+                    value = generator.randint(-10, 50)
+                elif address == ADDRESS_THRESHOLD_LOW:
+                    value = generator.randint(15, 40)
+                elif address == ADDRESS_THRESHOLD_HIGH:
+                    value = 0
+                elif address == ADDRESS_CONTROL:
+                    value &= 0xFE
+                words += [config_write(address, value), config_read(ADDRESS_STATUS)]
+            elif choice < 0.16:
+                value = generator.choice([STATUS_LATE, 0x00, 0x03, 0xFB, 0xFF, generator.randint(0, 255)])
+                words += [config_write(ADDRESS_STATUS, value), config_read(ADDRESS_STATUS)]
+            elif choice < 0.175:
+                words.append(end_of_frame())
+            else:
+                row = min(255, row + generator.randint(0, 6))
+                words.append(hit(row, generator.randint(0, 255)))
+        vectors.send(words + [end_of_frame(), config_read(ADDRESS_STATUS)])
+        vectors.sync()
+    vectors.gaps(0)
+    vectors.ready(READY_HIGH)
+    status_reads(vectors, 0xFF)
+    vectors.sync()
+
+    vectors.case("rst_n in mid-frame with LATE set, THRESHOLD_LOW written in the first cycle after reset")
+    configure(vectors, marker_template(0, -1), 30, 7)
+    vectors.send([hit(20, 40), config_write(ADDRESS_THRESHOLD_HIGH, 0)])
+    vectors.sync()
+    vectors.send([hit(25, 60), hit(30, 80), hit(31, 90), hit(40, 10)])
+    vectors.reset(RESET_BOTH)
+    vectors.ready(READY_HIGH)
+    vectors.send([config_write(ADDRESS_THRESHOLD_LOW, 30), config_read(ADDRESS_STATUS),
+                  config_read(ADDRESS_THRESHOLD_LOW), config_read(ADDRESS_REVISION)])
+    vectors.sync()
+    vectors.send(template_words(marker_template(0, 1)) + [config_write(ADDRESS_THRESHOLD_HIGH, 0), hit(20, 40),
+                 config_write(ADDRESS_ROWS, 0), config_read(ADDRESS_STATUS), hit(60, 100), end_of_frame()])
+    vectors.sync()
+    clear_late(vectors)
+
+    vectors.case("rst_n in mid-frame with LATE set and core_clk stopped, ROWS written in the first cycle after reset")
+    vectors.send([hit(20, 40), config_write(7 * 3 + 3, 40), hit(20, 50)])
+    vectors.sync()
+    vectors.send([hit(25, 60), hit(30, 80)])
+    vectors.reset(RESET_CORE_STOPPED)
+    vectors.ready(READY_HIGH)
+    vectors.send([config_write(ADDRESS_ROWS, 1), config_read(ADDRESS_STATUS), config_read(ADDRESS_ROWS)])
+    vectors.sync()
+    configure(vectors, marker_template(1, 0), 30, 3)
+    vectors.send([hit(20, 40), hit(60, 100), end_of_frame(), config_read(ADDRESS_STATUS)])
+    vectors.sync()
+    clear_late(vectors)
+
+    vectors.case("rst_n in mid-frame with LATE set and io_clk stopped, a hit then a TEMPLATE write after reset")
+    vectors.send([hit(20, 40), config_write(ADDRESS_THRESHOLD_LOW, 31), hit(20, 50)])
+    vectors.sync()
+    vectors.send([hit(25, 60), hit(30, 80)])
+    vectors.reset(RESET_IO_STOPPED)
+    vectors.ready(READY_HIGH)
+    vectors.send([hit(20, 40), config_write(7 * 3 + 3, 60), config_read(ADDRESS_STATUS), end_of_frame()])
+    vectors.sync()
+    vectors.write()
+
+
 def main():
     os.makedirs(OUTPUT_DIRECTORY, exist_ok=True)
     make_workload()
@@ -835,6 +1042,7 @@ def main():
     make_random("random_a", 11, READY_RANDOM, "random peak_ready")
     make_random("random_b", 12, READY_AFTER_VALID, "peak_ready only after peak_valid")
     make_model_cases()
+    make_late()
     return 0
 
 

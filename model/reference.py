@@ -27,7 +27,7 @@ ADDRESS_IDENTIFICATION = 0x48
 ADDRESS_REVISION = 0x49
 
 IDENTIFICATION = 0xBD
-REVISION = 0x01
+REVISION = 0x02
 
 RECORD_PEAK = 0 << 30
 RECORD_READ_BACK = 1 << 30
@@ -35,6 +35,7 @@ RECORD_FRAME_END = 2 << 30
 
 STATUS_ORDER = 0x01
 STATUS_ADDRESS = 0x02
+STATUS_LATE = 0x04
 
 
 def word(word_type, data):
@@ -93,6 +94,7 @@ class Plywood:
         self.threshold_high = 0x7F
         self.order_flag = False
         self.address_flag = False
+        self.late_flag = False
         self.frame_number = 0
         self.in_frame = False
         self.peak_count = 0
@@ -104,7 +106,13 @@ class Plywood:
 
     @property
     def status(self):
-        return (STATUS_ORDER if self.order_flag else 0) | (STATUS_ADDRESS if self.address_flag else 0)
+        return ((STATUS_ORDER if self.order_flag else 0) | (STATUS_ADDRESS if self.address_flag else 0)
+                | (STATUS_LATE if self.late_flag else 0))
+
+    # LATE is a warning and stays off the status pad
+    @property
+    def status_output(self):
+        return self.order_flag or self.address_flag
 
     @property
     def threshold(self):
@@ -223,6 +231,10 @@ class Plywood:
     # ------------------------------------------------------------------------
 
     def _write(self, address, value):
+        if self.in_frame and (address < TEMPLATE_SIZE * TEMPLATE_SIZE
+                              or address in (ADDRESS_ROWS, ADDRESS_THRESHOLD_LOW, ADDRESS_THRESHOLD_HIGH)):
+            self.late_flag = True
+
         if address < TEMPLATE_SIZE * TEMPLATE_SIZE:
             self.template[address] = value
         elif address == ADDRESS_ROWS:
@@ -239,6 +251,8 @@ class Plywood:
                 self.order_flag = False
             if value & STATUS_ADDRESS:
                 self.address_flag = False
+            if value & STATUS_LATE:
+                self.late_flag = False
         else:
             self.address_flag = True
 
@@ -341,11 +355,46 @@ def selftest():
     chip = Plywood()
     chip.run([config_read(a) for a in (0x00, 0x30, 0x40, 0x41, 0x42, 0x43, 0x44, 0x48, 0x49)])
     values = [r & 0xFF for r in chip.records]
-    assert values == [0, 0, 3, 0xFF, 0x7F, 0, 0, 0xBD, 0x01], values
+    assert values == [0, 0, 3, 0xFF, 0x7F, 0, 0, 0xBD, 0x02], values
     chip.run([config_write(0x48, 0x12), config_read(0x48), config_read(ADDRESS_STATUS),
               config_write(ADDRESS_STATUS, STATUS_ADDRESS), config_read(0x31), config_read(ADDRESS_STATUS)])
     values = [r & 0xFF for r in chip.records[9:]]
     assert values == [0xBD, STATUS_ADDRESS, 0, STATUS_ADDRESS], values
+
+    # LATE from a write inside a frame only, and the write still waits for the next frame
+    chip = Plywood()
+    chip.run([config_write(7 * 3 + 3, 100), config_write(ADDRESS_THRESHOLD_LOW, 40),
+              config_write(ADDRESS_THRESHOLD_HIGH, 0), end_of_frame(), config_write(ADDRESS_ROWS, 3),
+              config_read(ADDRESS_STATUS), hit(10, 20), config_write(7 * 3 + 3, 0), config_read(ADDRESS_STATUS),
+              end_of_frame(), hit(10, 20), end_of_frame()])
+    assert chip.records == [RECORD_FRAME_END, RECORD_READ_BACK | (ADDRESS_STATUS << 8),
+                            RECORD_READ_BACK | (ADDRESS_STATUS << 8) | STATUS_LATE,
+                            peak_record(160, 320, 0), RECORD_FRAME_END | (1 << 16) | 1,
+                            RECORD_FRAME_END | (2 << 16)], chip.records
+    assert chip.status == STATUS_LATE and not chip.status_output
+
+    # Each of ROWS and both threshold bytes sets it, CONTROL, STATUS, unmapped writes and reads do not
+    for address in (0x00, 0x30, ADDRESS_ROWS, ADDRESS_THRESHOLD_LOW, ADDRESS_THRESHOLD_HIGH,
+                    ADDRESS_CONTROL, ADDRESS_STATUS, 0x31, ADDRESS_REVISION):
+        chip = Plywood()
+        chip.run([hit(3, 3), config_write(address, 0), config_read(0x30), hit(4, 4)])
+        assert chip.late_flag == (address <= 0x30 or address in (ADDRESS_ROWS, ADDRESS_THRESHOLD_LOW,
+                                                                 ADDRESS_THRESHOLD_HIGH)), address
+
+    # Write 1 clears, write 0 keeps, ORDER and ADDRESS clear on their own bits
+    chip = Plywood()
+    chip.run([hit(9, 9), hit(8, 9), config_write(ADDRESS_ROWS, 1), config_read(0x31),
+              config_write(ADDRESS_STATUS, 0xF8), config_read(ADDRESS_STATUS),
+              config_write(ADDRESS_STATUS, 0x03), config_read(ADDRESS_STATUS),
+              config_write(ADDRESS_STATUS, 0x04), config_read(ADDRESS_STATUS)])
+    values = [r & 0xFF for r in chip.records[1:]]
+    assert values == [0x07, 0x04, 0x00], values
+
+    # Reset clears it
+    chip.run([config_write(ADDRESS_ROWS, 1)])
+    assert chip.late_flag
+    chip.reset()
+    assert chip.status == 0
     print("reference model: hand-computed cases pass")
 
 

@@ -43,6 +43,7 @@ module accumulator #(
     logic [7:0]  config_read_data;
     logic        load_working;
     logic        set_order;
+    logic        frame_open;
     logic        frame_clear;
     logic [1:0]  working_rows;
     logic [14:0] threshold;
@@ -78,6 +79,7 @@ module accumulator #(
         .config_read_data      (config_read_data),
         .load_working          (load_working),
         .set_order             (set_order),
+        .frame_open            (frame_open),
         .frame_clear           (frame_clear),
         .working_rows          (working_rows),
         .threshold             (threshold),
@@ -115,6 +117,7 @@ module accumulator #(
         .read_data     (config_read_data),
         .load_working  (load_working),
         .set_order     (set_order),
+        .frame_open    (frame_open),
         .frame_clear   (frame_clear),
         .row_index0    (row_index0),
         .row_index1    (row_index1),

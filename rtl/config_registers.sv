@@ -17,6 +17,7 @@ module config_registers (
     // Frame start and error events
     input  logic        load_working,
     input  logic        set_order,
+    input  logic        frame_open,
     output logic        frame_clear,
 
     // Working configuration
@@ -45,7 +46,7 @@ module config_registers (
     localparam logic [7:0] ADDRESS_IDENTIFICATION = 8'h48;
     localparam logic [7:0] ADDRESS_REVISION       = 8'h49;
     localparam logic [7:0] IDENTIFICATION         = 8'hBD;
-    localparam logic [7:0] REVISION               = 8'h01;
+    localparam logic [7:0] REVISION               = 8'h02;
 
     logic select_template;
     logic select_rows;
@@ -184,15 +185,22 @@ module config_registers (
 
     logic flag_order_q;
     logic flag_address_q;
+    logic flag_late_q;
     logic bad_access;
+    logic late_write;
 
     // Unmapped reads and writes, and writes to the read-only registers
     assign bad_access = (read_enable && !mapped) || (write_enable && !writable);
+
+    // Configuration written while a frame is open
+    assign late_write = write_enable && frame_open
+                     && (select_template || select_rows || select_threshold_low || select_threshold_high);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             flag_order_q   <= 1'b0;
             flag_address_q <= 1'b0;
+            flag_late_q    <= 1'b0;
         end else begin
             if (set_order) begin
                 flag_order_q <= 1'b1;
@@ -203,6 +211,11 @@ module config_registers (
                 flag_address_q <= 1'b1;
             end else if (write_enable && select_status && write_data[1]) begin
                 flag_address_q <= 1'b0;
+            end
+            if (late_write) begin
+                flag_late_q <= 1'b1;
+            end else if (write_enable && select_status && write_data[2]) begin
+                flag_late_q <= 1'b0;
             end
         end
     end
@@ -241,7 +254,7 @@ module config_registers (
             read_data = {1'b0, threshold_high_q};
         end
         if (select_status) begin
-            read_data = {6'd0, flag_address_q, flag_order_q};
+            read_data = {5'd0, flag_late_q, flag_address_q, flag_order_q};
         end
         if (select_identification) begin
             read_data = IDENTIFICATION;

@@ -23,6 +23,7 @@ module row_sequencer #(
     input  logic [7:0]  config_read_data,
     output logic        load_working,
     output logic        set_order,
+    output logic        frame_open,
     input  logic        frame_clear,
     input  logic [1:0]  working_rows,
     input  logic [14:0] threshold,
@@ -146,6 +147,7 @@ module row_sequencer #(
     assign config_write_data = word_data[7:0];
     assign load_working      = do_open;
     assign set_order         = do_drop;
+    assign frame_open        = frame_open_q;
 
     // ------------------------------------------------------------------------
     // Drain slot

@@ -17,3 +17,9 @@ synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/plywood.gds"
 
+
+# Release 2.0: workload power at the typical corner at least 10% below release
+# 1.2's 88.08 mW
+[[goal]]
+figure = "power_mw"
+max    = 79.2

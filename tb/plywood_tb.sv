@@ -140,6 +140,7 @@ module plywood_tb;
     logic [31:0] stimulus [ENTRIES];
     logic [31:0] expected [ENTRIES];
     string       test_name;
+    string       cases_folder = "tests/cases/";
     int unsigned seed = 1;
     int unsigned entry_count;
     int unsigned expected_count;
@@ -561,17 +562,20 @@ module plywood_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("cases=%s", cases_folder));
+        if (cases_folder.len() > 0 && cases_folder[cases_folder.len() - 1] != "/")
+            cases_folder = {cases_folder, "/"};
         input_random = step_random(32'h1234_5678 ^ seed);
         output_random = step_random(32'h8765_4321 + seed * 32'h9E37_79B9);
 
         foreach (stimulus[i]) stimulus[i] = 32'h0;
         foreach (expected[i]) expected[i] = 32'h0;
-        $readmemh({"tests/cases/", test_name, ".in.hex"}, stimulus);
-        $readmemh({"tests/cases/", test_name, ".out.hex"}, expected, 0);
+        $readmemh({cases_folder, test_name, ".in.hex"}, stimulus);
+        $readmemh({cases_folder, test_name, ".out.hex"}, expected, 0);
         entry_count = stimulus[0];
         expected_count = expected[0];
         if (entry_count == 0 || entry_count > ENTRIES - 2 || expected_count > ENTRIES - 1)
-            fail($sformatf("no usable vectors for test %s", test_name));
+            fail($sformatf("no usable vectors for test %s in %s", test_name, cases_folder));
         for (int i = 0; i < int'(expected_count); i++)
             expected[i] = expected[i + 1];
         watchdog_ns = longint'(stimulus[1]) * 1000;
