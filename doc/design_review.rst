@@ -8,10 +8,10 @@ R15 was found during implementation. C1 came from a review of the constraints af
 S5 from a review of the spare-cell plan for release 1.1 (PLYWOOD-BDD Design Plan, section 11); S6
 was found on the first closing run of release 1.1 (run 12 of the run table). E1 to E4 came from a
 review of the plan for revision 2, the metal-only change on release 1.1 (PLYWOOD-BDD Design Plan,
-section 12). Each
-finding is listed below with its failing case, its severity, the fix or the reason for none, and the
-test or run that covers it. Testbench runs are named by their plusargs, and the bank models are
-described in PLYWOOD-BDD Bank Models.
+section 12). P1 to P8 came from a review of the power plan for release 2.0 (PLYWOOD-BDD Design Plan,
+section 13). Each finding is listed below with its failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Testbench runs are named by their plusargs, and the
+bank models are described in PLYWOOD-BDD Bank Models.
 
 .. table:: Review findings
 
@@ -127,4 +127,48 @@ described in PLYWOOD-BDD Bank Models.
           can move a Metal5 segment that [frozen] holds, and            other wire is a fixed shape, and only the new       timing at the fast corner
           changes hold on old paths with +0.026 ns of fast-             wiring is spliced into the start. A net that loses
           corner margin and no repair allowed.                          a pin is trimmed back on Metal1 to Metal4 only.
+   P1     The banks' drain bus holds its last word when a     serious   The banks' drain outputs stay zero when a bank      ``+test=workload``, ``+test=dense`` and
+          bank does not drain. The crossbar forms each half             does not drain. Only registered buses after the     ``+test=drain_stall`` on RTL and both
+          segment as the OR of the two bank groups, so row              crossbar (the spine drain register, the lane        netlists (gatesim)
+          9's words still held by banks 4 to 7 are ORed into            segments, the peak FIFO's write data) hold their
+          row 10's (0x0021 | 0x0012 gives 0x0033) and every             value, by register enables.
+          frame with hits gives wrong peaks.
+   P2     A gate enabled by activity alone stops work in      serious   One gate for each pipeline, open while any of its   ``+test=config``, ``+test=late``,
+          flight: a read-back marker sent after reset with              stages holds an operation, a slot or a marker. The  ``+test=frame_end``, ``+test=workload``
+          no frame open stops in the drain path and its                 enables cover the bank clear after reset and every  and ``+test=reset``, with an access in the
+          credit never returns; the frame-end marker behind             marker (read-back, threshold, frame end).           first cycle after each reset
+          the last drain freezes; a bank frozen in the
+          fourth cycle of a seven-row hit holds its read
+          request and re-reads at every edge.
+   P3     A gate boundary inside the bank loop (read          serious   Every register of a bank's loop is behind the       sign-off setup at the slow corner on the
+          register, forward select, saturating add, result              bank's one gate.                                    loop endpoints, and the clock report
+          registers; +0.062 ns at the slow corner). A gate                                                                  naming the gate of each loop register
+          of 0.26 to 0.47 ns on one side of the loop, with
+          the 0.15 ns budget between gated and free
+          branches, gives -0.088 ns.
+   P4     A bank's gate inside an SRAM channel stays on the   serious   The channel driver of each SRAM channel also takes  the clock report at both corners, and the
+          tool's tree, which places branch points as if the             the clock pins of the gates in that channel.        tree log listing each channel's gates
+          core were empty, so the channel's registers are                                                                   under its driver
+          fed round the SRAM ends as in run 12 (insertion
+          3.564 ns, skew 0.685 ns), with the gate's delay on
+          top.
+   P5     The timer weights each SRAM access by the product   serious   The SRAM wrapper and its enables stay as in         the power breakdown of the baseline run,
+          of its enable pins' duties, so sign-off's SRAM                release 1.2. The power breakdown gives each SRAM's  and a comparison of the SRAM wrapper with
+          figure (27.2 mW in release 1.2) lies below the                sign-off figure beside an estimate of its access    release 1.2's
+          workload's access energy (about 42 mW). A change              energy from the read and write counts.
+          to the enable wiring can move the figure by 6 to 9
+          mW without moving the energy.
+   P6     Synthesized, repair and hold cells carry no unit    minor     Each such cell counts with the unit of the first    the power breakdown of the baseline run
+          in their names (about 29,000 cells), so a                     register that its output reaches, and the share
+          breakdown by instance name leaves most of the                 left unattributed is reported.
+          logic unplaced.
+   P7     Once the lock carries release 2.0's outline, a      minor     An old release is checked beside a lock that holds  the rebuild instructions of the README
+          rebuild of release 1.1 or 1.2 fails on the limits             its own commit's limits file and no testbench.
+          file and the ``die_area_um2`` goal as well as on
+          the testbench files.
+   P8     A gate on ``peak_data`` and ``peak_valid`` adds     minor     The output port registers stay ungated. They        the clock-to-out band view compared with
+          0.26 to 0.47 ns to their clock at the slow corner             already hold by enable.                             release 1.2's
+          and moves release 1.2's clock-to-out band (2.112
+          to 7.396 ns), though REVISION still reads 0x02.
+
    =====  ==================================================  ========  ==================================================  ==========================================

@@ -587,7 +587,9 @@ final database, and passes only when the check fails on both.
 Revision 2 adds the LATE flag in STATUS bit 2 and reads REVISION as 0x02 (PLYWOOD-BDD Interface
 Specification, section 5.2). It is made in metal and vias only, on release 1.1's final database, with
 16 of its spare cells, and is released as 1.2. Release 1.1's RTL, bench, model, constraints and flow
-scripts do not change, so make still rebuilds release 1.1 exactly.
+scripts do not change, so make still rebuilds release 1.1 exactly. The ECO stage, its files and its
+sign-off configuration belong to release 1.2 and stay at its commit (a8052f0). From release 2.0 on,
+revision 2's RTL, model and bench are the main line (section 13).
 
 12.1 Patch and reference
 ------------------------

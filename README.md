@@ -138,8 +138,21 @@ Closed:
   removed group and a flip-flop on the wrong clock. The spare table is doc/spare_table.csv
   (generated, run 13) and a hand-off view.
 
+Release 2.0 (doc/plan.rst section 13), work in progress on the main line: a new mask set with
+revision 2's function and at least 10% less workload power (at most 79.2 mW, goal `power_mw` in
+signoff/plywood.toml), with every other target held.
+- Done: revision 2 is the main line. eco/revision2.patch is folded into the RTL, the reference model
+  and design.json; the testbench and its cases are the locked ones (`make vectors` writes the cases
+  unchanged), with twelve runs, `late` included; tb/pending is the one list of open items. The ECO
+  flow of release 1.2 (eco/, signoff/plywood_eco.toml and the `rev2` targets) stays at commit
+  a8052f0. The review of the power plan is in doc/design_review.rst (P1 to P8).
+- Open: the power breakdown of the main line before any power change, the power plan, the RTL and
+  flow changes, the first full pass, the RTL freeze and the new outline. Until the first full pass
+  the locked row `*` stays in tb/pending.
+
 Revision 2 (doc/plan.rst section 12), release 1.2 (development run 14, closing run 15;
-runs/signoff_run14.rst, runs/signoff_run15.rst):
+runs/signoff_run14.rst, runs/signoff_run15.rst). The files and targets named here are those of
+commit a8052f0:
 - Done: the interface text of revision 2 (doc/interface.rst section 5.2); eco/revision2.patch with the
   RTL, model and bench changes and the new bench run `+test=late`, applied by `make rev2-source` to a
   copy in build/rev2 and synthesized by `make rev2-synth`; the ECO stage (`make rev2`), which checks
@@ -163,7 +176,7 @@ runs/signoff_run14.rst, runs/signoff_run15.rst):
 Open:
 - Revision 2's spare check misses the plan's distance: with 16 spares used, six kinds in the south
   region lie farther than 290 um from some logic cell (the worst, a nand2, 455 um; runs 14 and 15),
-  listed in signoff/pending. `make signoff` exits with status 1 on it, after both sign-off runs have
+  listed in tb/pending as a row of release 1.2. `make signoff` at a8052f0 exits with status 1 on it, after both sign-off runs have
   passed.
 - The GDS stage's segmentation fault of run 13 has its cause: `flow/finish_gds.py` hands its fill
   check a Region that Python frees before the tiling processor reads it, so some runs crash and the
@@ -200,9 +213,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants`, the revision 2
-bench (`signoff run signoff/plywood_eco.toml --only lock,design,bench` on the patched copy), the flow
-through placement, `signoff run --early` on the placed database, the floorplan check and the spare check.
+It runs `signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants` (the twelve
+runs of the locked testbench, `late` included), the flow through placement, `signoff run --early`
+on the placed database, the floorplan check and the spare check.
 Other targets:
 
 | Target | What it does |
@@ -213,7 +226,7 @@ Other targets:
 | `make place` | synthesis, floorplan and placement in build/flow |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-spares` | holds the placed design's spare groups to doc/plan.rst section 11 |
-| `make signoff` | release 1.1: the flow to the routed database, `make eco`, `make gds`, the whole sign-off run with `--record`, the project's scripts and `make views`; revision 2 (release 1.2) built meanwhile and signed off after it, with its scripts and views; about six hours at eight threads (run 15: 343 minutes); `make clean` first for a run from nothing |
+| `make signoff` | the flow to the routed database, `make eco`, `make gds`, the whole sign-off run with `--record`, the project's scripts and `make views`; about four and a half hours at eight threads; `make clean` first for a run from nothing |
 | `make eco` | the two-round post-route ECO of the routed database into the eco variant |
 | `make gds` | seal ring and fill of a routed GDS into plywood.gds |
 | `make scripts` | reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`) and the strict antenna deck on a final database |
@@ -222,31 +235,22 @@ Other targets:
 | `make views` | the hand-off views of the signed-off database into build/views, each read back by a second tool |
 | `make repair-census` | repair buffers and tie cells of a final database by cause (a report) |
 | `make antenna-strict` | the kit's antenna deck without the diode credit, on the GDS before fill |
-| `make rev2` | revision 2: patched copy, its synthesis, the ECO on release 1.1's final database, final views, GDS and antenna checks, in build/rev2 and the rev2 variant |
-| `make rev2-scripts`, `make rev2-views` | the project's scripts and the hand-off views on revision 2, after its sign-off run |
-| `make check-rev2-digest-fault`, `check-rev2-clocks-fault`, `check-rev2-spares-fault`, `check-rev2-bench-on-release` | the revision 2 checks failing on bad inputs, and the revision 2 bench failing on release 1.1 |
 
-Release 1.2 is built from a fresh clone beside the locked limits:
+The main line is checked beside the lock of release 2.0, which holds the limits file, the testbench
+and its cases. Each earlier release was signed off beside the lock of its time, which held only its
+limits file, so it is rebuilt from a fresh clone at its commit, beside a lock that holds that
+commit's signoff/plywood.limits.toml and no testbench.
 
+Release 1.2 (a8052f0) builds release 1.1 and, on it, revision 2:
+
+    git checkout a8052f0
     make signoff
     signoff run signoff/plywood.toml --release
     signoff run signoff/plywood_eco.toml --release
 
-`make signoff` builds release 1.1 and revision 2 and every result, and then the views of both: those
-of release 1.2 (revision 2) in build/views_rev2, those of release 1.1 in build/views (GDS, netlists,
-SDC of each mode, SPEF and Liberty models at three corners, LEF abstract, pad list, spare table,
-clock report and clock-to-out band; doc/integration.rst section 7). `make views` and `make rev2-views`
-alone need a signed-off build in build/. Open items of the sign-off runs stand in signoff/pending.
-
-Release 1.1 is built the same way from a fresh clone beside the locked limits at its commit (`git
-checkout 11791c5`, `make signoff`, then `signoff run signoff/plywood.toml --release`); at any later
-commit, `make signoff` also builds it, as the start of revision 2, into build/views. Release 1.0
-(no spare cells) stays buildable from its commit: clone the repository beside the locked limits, as
-for release 1.1, then
-
-    git checkout 08feb1a
-    make signoff
-    signoff run signoff/plywood.toml --release
-
-which builds release 1.0's results and views in build/ as its README at that commit describes, and
-compares the release run with that commit's runs/signoff.csv, the record of release 1.0.
+The views of release 1.2 land in build/views_rev2 and those of release 1.1 in build/views (GDS,
+netlists, SDC of each mode, SPEF and Liberty models at three corners, LEF abstract, pad list, spare
+table, clock report and clock-to-out band; doc/integration.rst section 7). Release 1.1 alone is built
+the same way at 11791c5, and release 1.0 (no spare cells) at 08feb1a, each with `make signoff` and
+then `signoff run signoff/plywood.toml --release`, which compares the release run with that commit's
+runs/signoff.csv.
