@@ -21,6 +21,10 @@ set channel_min_sinks  8
 set channel_inset      15.0
 set channel_flush      5.0
 
+# Clock gates inside a channel hang on its driver too, or the builder feeds
+# them round the SRAM ends like the registers above.
+set channel_gate_pattern sg13g2_*lgcp_*
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -94,6 +98,7 @@ foreach clock $channel_clocks {
   foreach channel $channels {
     lassign $channel x0 y0 x1 y1 mouth_x lower upper
     set pins {}
+    set gate_count 0
     foreach iterm [$root getITerms] {
       if {![$iterm isInputSignal 0]} {
         continue
@@ -105,6 +110,10 @@ foreach clock $channel_clocks {
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {[get_property $pin is_register_clock]} {
         lappend pins $iterm
+      } elseif {[string match $channel_gate_pattern [[[$iterm getInst] getMaster] getName]] &&
+                [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+        incr gate_count
       }
     }
     if {[llength $pins] < $channel_min_sinks} {
@@ -128,8 +137,8 @@ foreach clock $channel_clocks {
     }
     $buffer setLocation [expr {int($mouth_x)}] [expr {int(($y0 + $y1) / 2)}]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 961 [format "%-8s channel %d between %s and %s: %d registers on clkbuf_%s" \
-      $clock $channel_count $lower $upper [llength $pins] $name]
+    utl::info FLW 961 [format "%-8s channel %d between %s and %s: %d sinks, %d of them clock gates, on clkbuf_%s" \
+      $clock $channel_count $lower $upper [llength $pins] $gate_count $name]
   }
 }
 utl::info FLW 962 "$channel_count channel trees"
