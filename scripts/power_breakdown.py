@@ -247,7 +247,7 @@ class Netlist:
         fail(f"no pad cell on the {port} port")
 
     # The buffer chain above a net, to tell two enable nets of one source apart
-    def source(self, net, library):
+    def source(self, net):
         for _ in range(64):
             driver = self.drivers.get(net)
             if driver is None:
@@ -353,7 +353,7 @@ def unit_of(name):
 # input: a combinational cell takes the unit of the first register that its
 # output reaches. Clock cells are left out, and ties go to the register
 # whose name sorts first.
-def attribute(netlist, clock_cells):
+def attribute(netlist, library, clock_cells):
     units = {}
     queue = collections.deque()
     for name in sorted(netlist.instances):
@@ -370,7 +370,7 @@ def attribute(netlist, clock_cells):
         for pin, net in netlist.inputs[name]:
             if kind == "gate" and pin == "CLK":
                 continue
-            if kind in ("flop", "latch") and pin in LIBRARY[cell]["clock_pins"]:
+            if kind in ("flop", "latch") and pin in library[cell]["clock_pins"]:
                 continue
             driver = netlist.drivers.get(net)
             if driver is None:
@@ -381,9 +381,6 @@ def attribute(netlist, clock_cells):
             reached[upper] = unit
             queue.append(upper)
     return reached
-
-
-LIBRARY = {}
 
 
 # ----------------------------------------------------------------------------
@@ -402,7 +399,7 @@ class Report:
     def text(self, *lines):
         self.lines += list(lines)
 
-    def table(self, section, header, rows, share=True):
+    def table(self, section, header, rows):
         widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
         widths[0] = max(widths[0], 24)
         layout = "  ".join(f"{{:<{width}}}" if column == 0 else f"{{:>{width}}}"
@@ -456,12 +453,13 @@ def main():
             fail(f"{path} not found")
 
     # Inputs
+    library = {}
     for path in arguments.liberty + [arguments.sram_liberty]:
-        read_liberty(path, LIBRARY)
+        read_liberty(path, library)
     rows = read_table(arguments.instances)
     activity = read_activity(arguments.activity)
     energies = sram_energies(arguments.sram_liberty)
-    netlist = Netlist(arguments.netlist, LIBRARY)
+    netlist = Netlist(arguments.netlist, library)
     total = sum(row[5] for row in rows)
     by_name = {row[0]: row for row in rows}
 
@@ -469,7 +467,7 @@ def main():
     # must be one that has no connections (fill, pad ring)
     kinds = {}
     for name, cell, *_ in rows:
-        kind = cell_kind(cell, LIBRARY)
+        kind = cell_kind(cell, library)
         if kind is None:
             fail(f"cell {cell} ({name}) is not classified")
         if name not in netlist.instances:
@@ -483,7 +481,7 @@ def main():
         fail(f"{len(missing)} netlist instances have no row in the power table, first {missing[0]}")
 
     # Groups
-    trees, data_uses = trace_clocks(netlist, LIBRARY)
+    trees, data_uses = trace_clocks(netlist, library)
     clock_cells = {}
     for clock, tree in trees.items():
         for name in tree["order"]:
@@ -525,7 +523,7 @@ def main():
         report.text("", f"{len(data_uses)} clock net loads are data pins, first {data_uses[0]}")
 
     # Units
-    reached = attribute(netlist, clock_cells)
+    reached = attribute(netlist, library, clock_cells)
     unit_rows = collections.defaultdict(lambda: collections.defaultdict(list))
     attributed = 0.0
     unattributed = []
@@ -668,7 +666,7 @@ def main():
                 fail(f"{arguments.activity} has no activity on {absent[0]}")
             duties = [activity[pin][1] for pin in pins[:2]]
             nets = [net_list(netlist.instances[name][1][f"{port}_{enable}"])[0] for enable in enables]
-            if len({netlist.source(net, LIBRARY) for net in nets}) != 1:
+            if len({netlist.source(net) for net in nets}) != 1:
                 notes.append(f"{port} enables from two sources, the lower duty taken")
             edges = activity[pins[2]][0] / 2
             rate = min(duties) * edges

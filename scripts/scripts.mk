@@ -72,7 +72,8 @@ define expect_failure
 endef
 
 scripts-faults: check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
-                check-utilization-fault check-scan-flush-fault check-spares-fault
+                check-utilization-fault check-scan-flush-fault check-spares-fault \
+                check-power-breakdown-fault check-power-idle-fault
 
 # The status register loses its reset in a copy of the synthesized netlist
 $(SCRIPTS_BUILD)/fault/reset_lost.v: $(SCRIPTS_RESULTS)/1_2_yosys.v
@@ -156,3 +157,43 @@ antenna-strict:
 	  [print(f"{name:<20} {count}") for name, count in found]; \
 	  verdict = "FAIL" if found else "PASS"; print(f"antenna-strict: {verdict}, {r.num_items()} markers"); \
 	  sys.exit(1 if found else 0)' $(ANTENNA_BUILD)/antenna.lyrdb
+
+# ----------------------------------------------------------------------------
+# Power by group, unit and clock branch
+# ----------------------------------------------------------------------------
+# power-breakdown reads sign-off's per-instance table of the workload, its
+# activity and the final netlist. power-idle simulates the final netlist with
+# both clocks running and no hits, computes the power with the same Liberty,
+# database and parasitics, and breaks it down the same way. It takes about
+# ten minutes, most of it the Verilator build.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_NETLIST ?= $(POWER_SIGNOFF)/layout/final.v
+POWER_BUILD   ?= $(SCRIPTS_BUILD)
+
+.PHONY: power-breakdown power-idle check-power-breakdown-fault check-power-idle-fault
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
+	  --netlist $(POWER_NETLIST) --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	  --output $(POWER_BUILD)/power_breakdown/power_breakdown.txt
+
+power-idle:
+	$(PYTHON) scripts/power_idle.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
+	  --build $(POWER_BUILD)/power_idle
+
+# The workload table loses its second half and the row where it is cut
+$(POWER_BUILD)/fault/power_cut.tsv: $(POWER_SIGNOFF)/power/instances.tsv
+	@mkdir -p $(dir $@)
+	rows=$$(wc -l < $<); head -n $$((rows / 2)) $< > $@; head -n $$((rows / 2 + 1)) $< | tail -n 1 | cut -f 1-4 >> $@
+
+check-power-breakdown-fault: $(POWER_BUILD)/fault/power_cut.tsv
+	$(call expect_failure,$(PYTHON) scripts/power_breakdown.py --instances $< --netlist $(POWER_NETLIST) --activity $(POWER_SIGNOFF)/activity/activity.tcl --output $(POWER_BUILD)/fault/power_breakdown/power_breakdown.txt,$(POWER_BUILD)/fault/power_breakdown.log,unparsed row)
+
+# The idle activity keeps only its first 20,000 pins, so most pins of the
+# database get none. Needs power-idle's activity table.
+$(POWER_BUILD)/fault/idle_activity_cut.tsv: $(POWER_BUILD)/power_idle/activity.tsv
+	@mkdir -p $(dir $@)
+	head -n 20000 $< > $@
+
+check-power-idle-fault: $(POWER_BUILD)/fault/idle_activity_cut.tsv
+	$(call expect_failure,$(PYTHON) scripts/power_idle.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --activity $< --build $(POWER_BUILD)/fault/power_idle,$(POWER_BUILD)/fault/power_idle.log,pins have an activity)
