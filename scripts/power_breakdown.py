@@ -650,10 +650,11 @@ def main():
                 "so its figure is below the access energy. The estimate takes the accesses a",
                 "second as an enable's duty times the rising edges a second of its port clock",
                 "(half the clock pin's toggle rate), which holds for enables that change once a",
-                "cycle from registers, and multiplies them by the clock pin's energy per write",
-                f"({energies[('A', 'write')] * 1e12:.4f} pJ) and per read ({energies[('B', 'read')] * 1e12:.4f} pJ)",
-                "at the typical corner. Pin and leakage power beside the accesses is left out.",
-                "The estimate column is an estimate, not a sign-off figure.", "")
+                "cycle from registers. Each access costs the clock pin's internal energy under",
+                f"its enables at the typical corner, {energies[('A', 'write')] * 1e12:.4f} pJ a write "
+                f"and {energies[('B', 'read')] * 1e12:.4f} pJ a read.",
+                "Pin and leakage power beside the accesses is left out. The estimate column is",
+                "an estimate, not a sign-off figure.", "")
     sram_table = []
     estimate_total = 0.0
     for name, row in sorted((row[0], row) for row in grouped["SRAMs"]):
