@@ -27,7 +27,7 @@ SPARES_ARGS     ?=
 # Each target fails when its figure misses the target or the script cannot
 # run. RESET_NETLIST empty simulates the RTL of design.json.
 
-scripts: reset-sim clock-report hold-area utilization current-density scan-flush spares antenna-strict
+scripts: reset-sim clock-report hold-area utilization current-density scan-flush spares antenna-strict power-breakdown power-idle
 
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py --build $(SCRIPTS_BUILD)/reset_sim \

@@ -229,7 +229,9 @@ Other targets:
 | `make signoff` | the flow to the routed database, `make eco`, `make gds`, the whole sign-off run with `--record`, the project's scripts and `make views`; about four and a half hours at eight threads; `make clean` first for a run from nothing |
 | `make eco` | the two-round post-route ECO of the routed database into the eco variant |
 | `make gds` | seal ring and fill of a routed GDS into plywood.gds |
-| `make scripts` | reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`) and the strict antenna deck on a final database |
+| `make scripts` | reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`), the strict antenna deck, the power breakdown and the idle power on a final database |
+| `make power-breakdown` | workload power by group, unit, clock branch and clock gate from sign-off's instance table, with an estimate of each SRAM's access energy |
+| `make power-idle` | the same breakdown for an idle chip (both clocks running, no hits), from a simulation of the final netlist |
 | `make scripts-faults` | shows each project script failing on a bad input, the spare check among them (`make check-spares-fault`) |
 | `make picture-spares` | layout picture of the final database with the spare groups highlighted |
 | `make views` | the hand-off views of the signed-off database into build/views, each read back by a second tool |
