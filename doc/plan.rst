@@ -777,3 +777,153 @@ wiring the plan changes: 13 new nets, 8 routed again whole, 15 that gain a branc
 the two payload nets that inherit Metal5 wiring) and the trimmed tie of south_g1. Equivalence compares with the patched
 synthesis and the RTL check with the patched copy. ``make signoff`` builds release 1.1, then the
 revision 2 ECO, and runs both configurations, the project scripts and the views on each.
+
+13 Power recovery
+=================
+
+Release 2.0 is a new mask set with revision 2's function whose workload power is at least 10%
+below release 1.2's 88.08 mW (run 15), so at most 79.2 mW at the typical corner, with every other
+target of the specification held. The power figure is sign-off's: the workload run's activity on the
+final netlist, with extracted parasitics, at the typical corner. The goal stands in
+``signoff/plywood.toml`` as ``power_mw`` at most 79.2.
+
+13.1 Where the power goes
+-------------------------
+
+``make power-breakdown`` splits sign-off's instance table of the workload by group, by unit and by
+clock branch. Cells without a unit in their name (synthesized, repair and hold cells) count with the
+unit of the first register that their output reaches. ``make power-idle`` gives the same split for
+an idle chip: both clocks running, no hits, 10 us after ``hit_ready`` rises. The table below gives
+release 1.2 (run 15's database). The main line before any power change is measured the same way in
+the baseline run, and its figures are in its run record.
+
+.. table:: Power by group, release 1.2 (run 15), typical corner
+
+   ==========================  ======  ===========  ========
+   Group                        Cells  Workload mW  Idle mW
+   ==========================  ======  ===========  ========
+   clock network                3,000       18.538    16.879
+   SRAMs                           10       27.151     0.002
+   flip-flops                   8,195       28.600    19.842
+   combinational               30,295        7.994     0.004
+   pads                           434        5.795     0.016
+   total                                    88.078    36.742
+   ==========================  ======  ===========  ========
+
+The idle chip draws 42% of the workload's power, and almost all of it is clock: the free core tree
+(16.1 mW, 1,179 cells in the register tree and the six channel trees) and the clock pins of the
+flip-flops that it feeds. About 3,500 flip-flops sit on free branches and draw 19.8 mW in idle,
+5.7 uW each, against 0.2 uW for one behind a closed gate. With the tree's share, a free flip-flop
+costs about 10 uW whether or not its data moves. The 33 gates of release 1.2 close the
+configuration, the drain buffer, the filter's line assembly and the record packer (4,700 clock
+pins), and their branches draw 1.73 mW on the workload.
+
+.. table:: Flip-flops on free branches by unit, release 1.2 (run 15)
+
+   ===============================  ===========  ===========  =============================
+   Unit                             Flip-flops   Workload mW  Activity on the workload
+   ===============================  ===========  ===========  =============================
+   accumulator banks (8)            1,476        12.37        one operation in about two
+                                                              cycles a bank
+   bank crossbar                    570          4.11         lane fields, drain registers
+   centroid unit                    655          3.88         one peak in about 16 cycles
+   row sequencer                    232          1.32         tag pipeline of slots and
+                                                              markers
+   ===============================  ===========  ===========  =============================
+
+The SRAMs (27.15 mW) draw power only on access. Each port is enabled on use already, and the access
+energy from the workload's read and write counts is 41.8 mW (an estimate: accesses times the Liberty
+energy per read and per write). The timer weights each access by the product of its two enable pins'
+duties, which lowers its figure (design review P5). The SRAM wrapper and its enables stay as
+released, so that any change in the figure follows a change in energy. Pads (5.8 mW) drive the
+board's 10 pF loads, and the combinational logic (8.0 mW) toggles with its data.
+
+13.2 Changes
+------------
+
+Each change gates the clock of a register group that holds for much of the workload. The expected
+saving of a group is its flip-flops times the fraction of cycles its gate is closed times 8.6 uW,
+the idle flip-flop's 5.7 uW plus two thirds of its share of the free tree, since the branch above
+the gate keeps running. The fraction closed follows from the breakdown's access counts and the
+workload's peak rate: each bank reads 0.69 and writes 0.56 times a cycle, so a gate over the bank's
+four stages stays open in nearly every cycle, while the centroid unit sees one peak in about 16
+cycles.
+
+.. table:: Planned changes and expected savings
+
+   ========================================  ============  ===========  ===========  ==========
+   Change                                    Flip-flops    Closed on    Expected     Breakdown
+                                             behind gates  workload     saving mW    line
+   ========================================  ============  ===========  ===========  ==========
+   one gate for each accumulator bank's      1,288         about 2%     0.2          banks
+   pipeline (P3)
+   bank crossbar: lane fields, channel and   550           about 50%    2.4          crossbar
+   spine drain registers
+   centroid unit: all stages and dividers    643           about 80%    4.4          centroid
+   row sequencer: tag pipeline, stages 1     114           about 56%    0.5          sequencer
+   to 6
+   sum                                       2,595                      7.5
+   ========================================  ============  ===========  ===========  ==========
+
+The sum is 8.5% of release 1.2's figure, so the plan falls short of the 10% needed (8.9 mW) by
+about 1.4 mW. The bank gates save little on the workload and are kept for the idle chip (about
+11 mW there) and because P3 asks for one gate over the whole loop. Three sources may close the gap.
+First, a gated register holds its value, so the logic and the data pins behind the crossbar's lane
+fields and the centroid unit stop toggling when the gate closes, which the estimate leaves out (the
+logic behind them draws 2.1 mW). Second, the free core tree, 16.1 mW in release 1.2, loses most of
+its sinks to the new gates, and a tree rebuilt for 660 free registers needs fewer levels and balance
+buffers. Third, further groups: the FIFOs' capture and spare registers (about 150 flip-flops, about
+0.8 mW), and the sequencer's hit row and column registers (22 flip-flops). The bank request registers
+(224 flip-flops) are busy in 98% of the cycles and would need an enable over the spine-to-channel
+wire, so they stay free. The first full pass measures the sum, and the next change is chosen from
+this list by its measured share.
+
+13.3 Clock gates
+----------------
+
+Every gate is an ``sg13g2_slgcp_1`` through ``clock_gate``, with ``test_mode`` on its scan enable, so
+that every gate is open in scan shift and capture. A pipeline's gate stays open while any of its
+stages holds an operation, a slot or a marker, and covers the bank clear after reset and every marker
+(design review P2). A valid bit that marks a stage stays on the free clock, so that the gate is
+opened by registers. Each gate's enable comes from registers through at most an OR of seven bits,
+and its clock pin sees the clock about one gate delay and one leaf level (0.5 to 0.8 ns at the slow corner)
+before the registers that compute the enable. The enable path therefore has about 6.2 ns at the slow
+corner, and hold at the latch of the gate is met by the same margin reversed. The output port
+registers (``peak_data``, ``peak_valid``, ``hit_ready``, ``status``) stay ungated, so the
+clock-to-out band is release 1.2's (design review P8).
+
+.. table:: New clock gates
+
+   ===========================================  =====  ================================================  ============================
+   Gate                                         Count  Enable                                            Placed
+   ===========================================  =====  ================================================  ============================
+   bank pipeline (``u_pipeline_gate``)          8      any of the request, read, update and result       in the bank's SRAM channel,
+                                                       stages holding a write or drain (registers)       under the channel driver
+   crossbar lane fields (``u_lane_gate``)       1      the sequencer's lane 0 valid register (lane 1 is  spine
+                                                       never valid without lane 0)
+   crossbar channel drain (``u_channel_gate``)  8      drain flow register of the slot and the one       in the bank's SRAM channel,
+                                                       after, so the idle banks' zero still loads        under the channel driver
+   crossbar spine drain (``u_spine_gate``)      1      drain flow, one stage later                       spine
+   centroid stages (``u_pipeline_gate``)        1      a peak offered, or a valid bit in a stage that    south
+                                                       still moves on
+   sequencer tag stages (``u_tag_gate``)        1      any valid bit of tag stages 0 to 5                south
+   ===========================================  =====  ================================================  ============================
+
+Each gated group gets a tree of its own below its gate. The channel driver of each SRAM channel
+takes the clock pins of the gates inside the channel too (design review P4), so that a gate there is
+reached from the channel's mouth and not round the SRAM ends. Every register of a bank's loop (read
+register, forward selects, update stage and both result registers) is behind the bank's one gate,
+so no gate boundary falls inside the loop (design review P3). The SRAM clock pins stay on free
+branches, so the bank's address, data and enables now leave the gated branch for the macro's free
+clock, and the balance must hold both within the budget. Gated branches are balanced with the free
+ones to the 0.15 ns budget, SRAM clock pins included, with core insertion at most 3.5 ns.
+
+13.4 Area
+---------
+
+The registers behind the new gates loaded every cycle, so no hold multiplexer goes. Twenty gates,
+five drain flow flip-flops and 24 drain and clear bits that synthesis can no longer share between
+banks are added, about 0.4% of the cell area. The cell area changes by less than 0.5%, so
+utilization stays at 52% within its tolerance, and the outline is derived again at the RTL freeze
+from the frozen design's cell area by the method of section 7.1, with every pad on the same side and
+in the same order.
