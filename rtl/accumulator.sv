@@ -212,6 +212,7 @@ module accumulator #(
         accumulator_bank u_bank (
             .clk               (clk),
             .rst_n             (rst_n),
+            .test_mode         (test_mode),
             .request_read      (bank_read[b]),
             .request_write     (bank_write[b]),
             .request_zero      (bank_zero[b]),

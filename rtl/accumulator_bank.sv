@@ -5,6 +5,7 @@
 module accumulator_bank (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // Operation from the crossbar
     input  logic        request_read,
@@ -48,16 +49,41 @@ module accumulator_bank (
     end
 
     // ------------------------------------------------------------------------
-    // Read stage, the cycle in which the macro reads
+    // Pipeline clock
     // ------------------------------------------------------------------------
 
     logic        read_write_q;
-    logic        read_zero_q;
     logic        read_drain_q;
+    logic        update_write_q;
+    logic        update_drain_q;
+    logic        result_write_q;
+    logic        pipeline_busy;
+    logic        pipeline_clk;
+
+    // One gate for every stage behind the request register, so that the bank
+    // loop has no gate boundary. A zero operation always writes and every
+    // read writes or drains, so those bits are left out of the enable.
+    assign pipeline_busy = request_write_q || request_drain_q
+                        || read_write_q || read_drain_q
+                        || update_write_q || update_drain_q
+                        || result_write_q;
+
+    clock_gate u_pipeline_gate (
+        .clk       (clk),
+        .enable    (pipeline_busy),
+        .test_mode (test_mode),
+        .gated_clk (pipeline_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read stage, the cycle in which the macro reads
+    // ------------------------------------------------------------------------
+
+    logic        read_zero_q;
     logic [7:0]  read_address_q;
     logic [15:0] read_increment_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_write_q     <= 1'b0;
             read_zero_q      <= 1'b0;
@@ -77,9 +103,7 @@ module accumulator_bank (
     // Update stage and result registers
     // ------------------------------------------------------------------------
 
-    logic        update_write_q;
     logic        update_zero_q;
-    logic        update_drain_q;
     logic [7:0]  update_address_q;
     logic [15:0] update_increment_q;
     logic        forward_newer_q;
@@ -89,7 +113,6 @@ module accumulator_bank (
     logic [31:0] result;
     logic [31:0] result_newer_q;
     logic [31:0] result_older_q;
-    logic        result_write_q;
     logic [7:0]  result_address_q;
 
     // Forward compares, one cycle ahead of the select they drive
@@ -99,7 +122,7 @@ module accumulator_bank (
     assign match_newer = update_write_q && (update_address_q == read_address_q);
     assign match_older = result_write_q && (result_address_q == read_address_q);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
             update_write_q     <= 1'b0;
             update_zero_q      <= 1'b0;
@@ -119,8 +142,8 @@ module accumulator_bank (
         end
     end
 
-    // Read register right at the macro pins, loaded every cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Read register right at the macro pins
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data_q <= 32'd0;
         end else begin
@@ -153,7 +176,7 @@ module accumulator_bank (
 
     assign result = update_zero_q ? 32'd0 : {sum_high, sum_low};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
             result_newer_q   <= 32'd0;
             result_older_q   <= 32'd0;
