@@ -184,6 +184,8 @@ module accumulator #(
     ) u_crossbar (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .test_mode             (test_mode),
+        .scatter_valid         (lane0_valid),
         .lane0_valid           (lane0_pair_valid),
         .lane0_bank            (lane0_pair_bank),
         .lane0_address         (lane0_pair_address),

@@ -7,8 +7,10 @@ module bank_crossbar #(
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
+    input  logic                         test_mode,
 
-    // Pair requests of both lanes
+    // Pair requests of both lanes, with the sequencer's lane command
+    input  logic                         scatter_valid,
     input  logic [3:0]                   lane0_valid,
     input  logic [3:0][2:0]              lane0_bank,
     input  logic [3:0][7:0]              lane0_address,
@@ -43,6 +45,42 @@ module bank_crossbar #(
     localparam int PARITY_STAGES = 4;
 
     // ------------------------------------------------------------------------
+    // Gated clocks
+    // ------------------------------------------------------------------------
+
+    // Lane 1 is valid only together with lane 0, so the sequencer's lane 0
+    // command opens the lane fields for both lanes
+    logic lane_clk;
+
+    clock_gate u_lane_gate (
+        .clk       (clk),
+        .enable    (scatter_valid),
+        .test_mode (test_mode),
+        .gated_clk (lane_clk)
+    );
+
+    // Drain flow, one bit a cycle from the spine request register on. Each
+    // drain register stays open for one cycle after its data, so that it
+    // loads the zero of the idle banks exactly as a free register would.
+    logic [PARITY_STAGES:0] drain_flow_q;
+    logic                   channel_clk;
+    logic                   spine_clk;
+
+    clock_gate u_channel_gate (
+        .clk       (clk),
+        .enable    (drain_flow_q[PARITY_STAGES-2] || drain_flow_q[PARITY_STAGES-1]),
+        .test_mode (test_mode),
+        .gated_clk (channel_clk)
+    );
+
+    clock_gate u_spine_gate (
+        .clk       (clk),
+        .enable    (drain_flow_q[PARITY_STAGES-1] || drain_flow_q[PARITY_STAGES]),
+        .test_mode (test_mode),
+        .gated_clk (spine_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Spine request register
     // ------------------------------------------------------------------------
 
@@ -61,16 +99,28 @@ module bank_crossbar #(
     logic             drain_drain_q;
     logic [7:0]       drain_address_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane0_valid_q     <= '0;
             lane0_bank_q      <= '0;
             lane0_address_q   <= '0;
             lane0_increment_q <= '0;
-            lane1_valid_q     <= '0;
             lane1_bank_q      <= '0;
             lane1_address_q   <= '0;
             lane1_increment_q <= '0;
+        end else begin
+            lane0_bank_q      <= lane0_bank;
+            lane0_address_q   <= lane0_address;
+            lane0_increment_q <= lane0_increment;
+            lane1_bank_q      <= lane1_bank;
+            lane1_address_q   <= lane1_address;
+            lane1_increment_q <= lane1_increment;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane0_valid_q     <= '0;
+            lane1_valid_q     <= '0;
             drain_banks_q     <= '0;
             drain_read_q      <= 1'b0;
             drain_write_q     <= 1'b0;
@@ -79,13 +129,7 @@ module bank_crossbar #(
             drain_address_q   <= '0;
         end else begin
             lane0_valid_q     <= lane0_valid;
-            lane0_bank_q      <= lane0_bank;
-            lane0_address_q   <= lane0_address;
-            lane0_increment_q <= lane0_increment;
             lane1_valid_q     <= lane1_valid;
-            lane1_bank_q      <= lane1_bank;
-            lane1_address_q   <= lane1_address;
-            lane1_increment_q <= lane1_increment;
             drain_banks_q     <= drain_request_banks;
             drain_read_q      <= drain_request_read;
             drain_write_q     <= drain_request_write;
@@ -128,16 +172,18 @@ module bank_crossbar #(
     end
 
     // ------------------------------------------------------------------------
-    // Row parity, carried along to the drain bus
+    // Row parity and drain flow, carried along to the drain bus
     // ------------------------------------------------------------------------
 
     logic [PARITY_STAGES-1:0] parity_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            parity_q <= '0;
+            parity_q     <= '0;
+            drain_flow_q <= '0;
         end else begin
-            parity_q <= {parity_q[PARITY_STAGES-2:0], drain_address_q[4]};
+            parity_q     <= {parity_q[PARITY_STAGES-2:0], drain_address_q[4]};
+            drain_flow_q <= {drain_flow_q[PARITY_STAGES-1:0], |drain_banks_q};
         end
     end
 
@@ -147,7 +193,7 @@ module bank_crossbar #(
 
     logic [7:0][31:0] channel_data_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             channel_data_q <= '0;
         end else begin
@@ -174,7 +220,7 @@ module bank_crossbar #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge spine_clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_pixels <= '0;
         end else begin
