@@ -68,6 +68,7 @@ module accumulator #(
     ) u_sequencer (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .test_mode             (test_mode),
         .word_valid            (word_valid),
         .word_type             (word_type),
         .word_data             (word_data),

@@ -8,6 +8,7 @@ module row_sequencer #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // Hit FIFO, show-ahead
     input  logic        word_valid,
@@ -358,15 +359,38 @@ module row_sequencer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tag_valid_q   <= '0;
-            tag_marker_q  <= '0;
-            tag_kind_q    <= '0;
-            tag_payload_q <= '0;
+            tag_valid_q      <= '0;
+            tag_marker_q[0]  <= 1'b0;
+            tag_kind_q[0]    <= '0;
+            tag_payload_q[0] <= '0;
         end else begin
-            tag_valid_q   <= {tag_valid_q[TAG_DELAY-1:0], tag_valid};
-            tag_marker_q  <= {tag_marker_q[TAG_DELAY-1:0], tag_marker};
-            tag_kind_q    <= {tag_kind_q[TAG_DELAY-1:0], tag_kind};
-            tag_payload_q <= {tag_payload_q[TAG_DELAY-1:0], tag_payload};
+            tag_valid_q      <= {tag_valid_q[TAG_DELAY-1:0], tag_valid};
+            tag_marker_q[0]  <= tag_marker;
+            tag_kind_q[0]    <= tag_kind;
+            tag_payload_q[0] <= tag_payload;
+        end
+    end
+
+    // Later stages shift only while a slot or marker is in flight, so their
+    // fields hold while the valid bit beside them is low
+    logic tag_clk;
+
+    clock_gate u_tag_gate (
+        .clk       (clk),
+        .enable    (|tag_valid_q[TAG_DELAY-1:0]),
+        .test_mode (test_mode),
+        .gated_clk (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_marker_q[TAG_DELAY:1]  <= '0;
+            tag_kind_q[TAG_DELAY:1]    <= '0;
+            tag_payload_q[TAG_DELAY:1] <= '0;
+        end else begin
+            tag_marker_q[TAG_DELAY:1]  <= tag_marker_q[TAG_DELAY-1:0];
+            tag_kind_q[TAG_DELAY:1]    <= tag_kind_q[TAG_DELAY-1:0];
+            tag_payload_q[TAG_DELAY:1] <= tag_payload_q[TAG_DELAY-1:0];
         end
     end
 
