@@ -7,6 +7,7 @@ module centroid_unit #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
 
     // peaks and markers from the filter
     input  logic         peak_valid,
@@ -32,7 +33,7 @@ module centroid_unit #(
     // Output credits
     // ------------------------------------------------------------------------
     // Every accepted item reserves a place in the packer queue, so the
-    // pipeline below never stalls and needs no enables
+    // pipeline below never stalls
     logic [CREDIT_BITS-1:0] credits;
     logic [CREDIT_BITS-1:0] credits_next;
     logic                   accept;
@@ -51,23 +52,62 @@ module centroid_unit #(
     end
 
     // ------------------------------------------------------------------------
+    // Valid bits and pipeline clock
+    // ------------------------------------------------------------------------
+    // The valid bits run free. The fields of every stage share one gate,
+    // open while an item is offered or in any stage that still moves on, so
+    // a field holds only while its own valid bit is low.
+    logic         input_valid;
+    logic         sums_valid;
+    logic         moments_valid;
+    logic         divide_valid [4];
+    logic         pipeline_busy;
+    logic         pipeline_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid   <= 1'b0;
+            sums_valid    <= 1'b0;
+            moments_valid <= 1'b0;
+            for (int s = 0; s < 4; s++) begin
+                divide_valid[s] <= 1'b0;
+            end
+        end else begin
+            input_valid     <= accept;
+            sums_valid      <= input_valid;
+            moments_valid   <= sums_valid;
+            divide_valid[0] <= moments_valid;
+            for (int s = 1; s < 4; s++) begin
+                divide_valid[s] <= divide_valid[s-1];
+            end
+        end
+    end
+
+    assign pipeline_busy = peak_valid || input_valid || sums_valid || moments_valid
+                        || divide_valid[0] || divide_valid[1] || divide_valid[2];
+
+    clock_gate u_pipeline_gate (
+        .clk       (clk),
+        .enable    (pipeline_busy),
+        .test_mode (test_mode),
+        .gated_clk (pipeline_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Stage 0: input register
     // ------------------------------------------------------------------------
-    logic         input_valid;
     logic [1:0]   input_kind;
     logic [143:0] input_window;
     logic [7:0]   input_row;
     logic [7:0]   input_column;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
-            input_valid  <= 1'b0;
             input_kind   <= '0;
             input_window <= '0;
             input_row    <= '0;
             input_column <= '0;
         end else begin
-            input_valid  <= accept;
             input_kind   <= peak_kind;
             input_window <= peak_window;
             input_row    <= peak_row;
@@ -84,7 +124,6 @@ module centroid_unit #(
         assign weight[i] = input_window[16*i+15] ? 15'd0 : input_window[16*i +: 15];
     end
 
-    logic         sums_valid;
     logic [1:0]   sums_kind;
     logic [7:0]   sums_row;
     logic [7:0]   sums_column;
@@ -95,9 +134,8 @@ module centroid_unit #(
     logic [16:0]  left_sum;
     logic [16:0]  right_sum;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sums_valid     <= 1'b0;
             sums_kind      <= '0;
             sums_row       <= '0;
             sums_column    <= '0;
@@ -108,7 +146,6 @@ module centroid_unit #(
             left_sum       <= '0;
             right_sum      <= '0;
         end else begin
-            sums_valid     <= input_valid;
             sums_kind      <= input_kind;
             sums_row       <= input_row;
             sums_column    <= input_column;
@@ -130,7 +167,6 @@ module centroid_unit #(
     assign row_difference    = {1'b0, bottom_sum} - {1'b0, top_sum};
     assign column_difference = {1'b0, right_sum} - {1'b0, left_sum};
 
-    logic         moments_valid;
     logic [1:0]   moments_kind;
     logic [7:0]   moments_row;
     logic [7:0]   moments_column;
@@ -141,9 +177,8 @@ module centroid_unit #(
     logic         row_negative;
     logic         column_negative;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
-            moments_valid     <= 1'b0;
             moments_kind      <= '0;
             moments_row       <= '0;
             moments_column    <= '0;
@@ -154,7 +189,6 @@ module centroid_unit #(
             row_negative      <= 1'b0;
             column_negative   <= 1'b0;
         end else begin
-            moments_valid     <= sums_valid;
             moments_kind      <= sums_kind;
             moments_row       <= sums_row;
             moments_column    <= sums_column;
@@ -175,7 +209,7 @@ module centroid_unit #(
     logic [3:0] column_quotient;
 
     restoring_divider u_row_divider (
-        .clk      (clk),
+        .clk      (pipeline_clk),
         .rst_n    (rst_n),
         .dividend (row_magnitude),
         .divisor  (mass),
@@ -183,14 +217,13 @@ module centroid_unit #(
     );
 
     restoring_divider u_column_divider (
-        .clk      (clk),
+        .clk      (pipeline_clk),
         .rst_n    (rst_n),
         .dividend (column_magnitude),
         .divisor  (mass),
         .quotient (column_quotient)
     );
 
-    logic         divide_valid           [4];
     logic [1:0]   divide_kind            [4];
     logic [7:0]   divide_row             [4];
     logic [7:0]   divide_column          [4];
@@ -198,10 +231,9 @@ module centroid_unit #(
     logic         divide_row_negative    [4];
     logic         divide_column_negative [4];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pipeline_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int s = 0; s < 4; s++) begin
-                divide_valid[s]           <= 1'b0;
                 divide_kind[s]            <= '0;
                 divide_row[s]             <= '0;
                 divide_column[s]          <= '0;
@@ -210,7 +242,6 @@ module centroid_unit #(
                 divide_column_negative[s] <= 1'b0;
             end
         end else begin
-            divide_valid[0]           <= moments_valid;
             divide_kind[0]            <= moments_kind;
             divide_row[0]             <= moments_row;
             divide_column[0]          <= moments_column;
@@ -219,7 +250,6 @@ module centroid_unit #(
             divide_column_negative[0] <= column_negative;
 
             for (int s = 1; s < 4; s++) begin
-                divide_valid[s]           <= divide_valid[s-1];
                 divide_kind[s]            <= divide_kind[s-1];
                 divide_row[s]             <= divide_row[s-1];
                 divide_column[s]          <= divide_column[s-1];

@@ -132,6 +132,7 @@ module peak_path #(
     ) u_centroid (
         .clk                    (clk),
         .rst_n                  (rst_n),
+        .test_mode              (test_mode),
         .peak_valid             (peak_valid),
         .peak_ready             (peak_ready),
         .peak_kind              (peak_kind),
