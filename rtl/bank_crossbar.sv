@@ -63,15 +63,10 @@ module bank_crossbar #(
     // drain register stays open for one cycle after its data, so that it
     // loads the zero of the idle banks exactly as a free register would.
     logic [PARITY_STAGES:0] drain_flow_q;
-    logic                   channel_clk;
+    logic                   channel_open;
     logic                   spine_clk;
 
-    clock_gate u_channel_gate (
-        .clk       (clk),
-        .enable    (drain_flow_q[PARITY_STAGES-2] || drain_flow_q[PARITY_STAGES-1]),
-        .test_mode (test_mode),
-        .gated_clk (channel_clk)
-    );
+    assign channel_open = drain_flow_q[PARITY_STAGES-2] || drain_flow_q[PARITY_STAGES-1];
 
     clock_gate u_spine_gate (
         .clk       (clk),
@@ -193,11 +188,23 @@ module bank_crossbar #(
 
     logic [7:0][31:0] channel_data_q;
 
-    always_ff @(posedge channel_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            channel_data_q <= '0;
-        end else begin
-            channel_data_q <= bank_drain_data;
+    // One gate for each bank, so that each gate can sit in its own channel
+    for (genvar b = 0; b < 8; b++) begin : gen_channel
+        logic channel_clk;
+
+        clock_gate u_channel_gate (
+            .clk       (clk),
+            .enable    (channel_open),
+            .test_mode (test_mode),
+            .gated_clk (channel_clk)
+        );
+
+        always_ff @(posedge channel_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                channel_data_q[b] <= '0;
+            end else begin
+                channel_data_q[b] <= bank_drain_data[b];
+            end
         end
     end
 
