@@ -68,6 +68,7 @@ module accumulator #(
     ) u_sequencer (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .test_mode             (test_mode),
         .word_valid            (word_valid),
         .word_type             (word_type),
         .word_data             (word_data),
@@ -184,6 +185,8 @@ module accumulator #(
     ) u_crossbar (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .test_mode             (test_mode),
+        .scatter_valid         (lane0_valid),
         .lane0_valid           (lane0_pair_valid),
         .lane0_bank            (lane0_pair_bank),
         .lane0_address         (lane0_pair_address),
@@ -212,6 +215,7 @@ module accumulator #(
         accumulator_bank u_bank (
             .clk               (clk),
             .rst_n             (rst_n),
+            .test_mode         (test_mode),
             .request_read      (bank_read[b]),
             .request_write     (bank_write[b]),
             .request_zero      (bank_zero[b]),
