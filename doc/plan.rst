@@ -395,7 +395,14 @@ below. No proof of these was completed, because the sign-off command's own proof
    ``!assembly_busy`` removed from the         a marker never stands between the three lines of a
    filter's idle test (``maximum_filter``)     slot, so the assembly is never busy when a marker is
                                                at the head of the buffer
+   centroid ``mass`` not reset                 drawn since release 2.0's gates: ``mass`` reaches a
+   (``centroid_unit``)                         record only through an item that passed the moments
+                                               stage with the gate open, which loads it first
    ==========================================  ===================================================
+
+Since the centroid unit's gate (section 13) the draw holds the ``mass`` mutant in place of the bank 4
+write flag. Its reason above is an argument, not a proof: the mutant checker's proof did not decide
+it.
 
 10.3 RTL freeze
 ---------------
