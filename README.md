@@ -140,14 +140,27 @@ Closed:
 
 Release 2.0 (doc/plan.rst section 13), work in progress on the main line: a new mask set with
 revision 2's function and at least 10% less workload power (at most 79.2 mW, goal `power_mw` in
-signoff/plywood.toml), with every other target held.
+signoff/plywood.toml), with every other target held. Release 1.2 stays the signed-off release.
 - Done: revision 2 is the main line. eco/revision2.patch is folded into the RTL, the reference model
   and design.json; the testbench and its cases are the locked ones (`make vectors` writes the cases
   unchanged), with twelve runs, `late` included; tb/pending is the one list of open items. The ECO
   flow of release 1.2 (eco/, signoff/plywood_eco.toml and the `rev2` targets) stays at commit
-  a8052f0. The review of the power plan is in doc/design_review.rst (P1 to P8).
-- Open: the power breakdown of the main line before any power change, the power plan, the RTL and
-  flow changes, the first full pass, the RTL freeze and the new outline. Until the first full pass
+  a8052f0.
+- Done: `make power-breakdown` and `make power-idle` (workload and idle power by group, unit, clock
+  branch and gate, with each SRAM's access energy as an estimate), both in `make scripts` and shown
+  failing on a cut table. On release 1.2's database (run 15) they give 88.078 mW on the workload,
+  of which the clock network 18.54, SRAMs 27.15, flip-flops 28.60, logic 7.99 and pads 5.80 mW, and
+  36.74 mW idle (doc/plan.rst section 13.1).
+- Done: the power plan (doc/plan.rst section 13) with its review rows P1 to P8
+  (doc/design_review.rst), and the RTL changes it names: 20 clock gates on each bank's pipeline, the
+  crossbar's lane fields and drain registers, the centroid unit and the sequencer's tag stages, with
+  the channel trees taking the gates inside each SRAM channel. On the RTL the locked testbench passes
+  (16 of 16, cycles per hit 4.007), coverage passes and the mutants pass their bars (28 of 30, 19 of
+  20); the centroid unit's `mass` register without reset is a new survivor (doc/plan.rst section
+  10.2).
+- Open: the plan expects 7.5 mW of saving against the 8.9 mW needed, and names what may close the
+  gap. The baseline breakdown on a routed database of the main line before the gates, the first full
+  pass with the gates, the RTL freeze and the new outline are not yet done. Until the first full pass
   the locked row `*` stays in tb/pending.
 
 Revision 2 (doc/plan.rst section 12), release 1.2 (development run 14, closing run 15;
