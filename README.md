@@ -158,9 +158,11 @@ signoff/plywood.toml), with every other target held. Release 1.2 stays the signe
   (16 of 16, cycles per hit 4.007), coverage passes and the mutants pass their bars (28 of 30, 19 of
   20); the centroid unit's `mass` register without reset is a new survivor (doc/plan.rst section
   10.2).
+- Done: the baseline, run 16 (runs/power_run16.rst): the main line at 0e1e1c6, before the gates,
+  routed and measured by sign-off's power check at 88.883 mW on the workload (clock network 18.66,
+  SRAMs 27.17, flip-flops 28.48, logic 8.78, pads 5.80 mW) and 36.880 mW idle.
 - Open: the plan expects 7.5 mW of saving against the 8.9 mW needed, and names what may close the
-  gap. The baseline breakdown on a routed database of the main line before the gates, the first full
-  pass with the gates, the RTL freeze and the new outline are not yet done. Until the first full pass
+  gap. The first full pass with the gates, the RTL freeze and the new outline are not yet done. Until the first full pass
   the locked row `*` stays in tb/pending.
 
 Revision 2 (doc/plan.rst section 12), release 1.2 (development run 14, closing run 15;
