@@ -801,8 +801,8 @@ final netlist, with extracted parasitics, at the typical corner. The goal stands
 clock branch. Cells without a unit in their name (synthesized, repair and hold cells) count with the
 unit of the first register that their output reaches. ``make power-idle`` gives the same split for
 an idle chip: both clocks running, no hits, 10 us after ``hit_ready`` rises. The table below gives
-release 1.2 (run 15's database). The main line before any power change is measured the same way in
-the baseline run, and its figures are in its run record.
+release 1.2 (run 15's database). The main line before any power change, routed in run 16, gives
+88.883 mW on the workload and 36.880 mW idle, within 1% of these in every group (run 16's record).
 
 .. table:: Power by group, release 1.2 (run 15), typical corner
 
