@@ -59,7 +59,8 @@ def run(command, log, timeout, what, environment=None):
 # module (by net name) and of the cell ports kept as scopes (by instance and
 # pin). A value counts at the end of its time step, as Verilator dumps it.
 
-def read_vcd(path, start, end):
+def read_vcd(path, start, end, scope_path=SCOPE):
+    depth = len(scope_path)
     scope = []
     names = {}
     widths = {}
@@ -87,7 +88,7 @@ def read_vcd(path, start, end):
                 scope.append(words[2])
             elif words[0] == "$upscope":
                 scope.pop()
-            elif words[0] == "$var" and scope[:2] == SCOPE and len(scope) <= 3:
+            elif words[0] == "$var" and scope[:depth] == scope_path and len(scope) <= depth + 1:
                 width = int(words[2])
                 code = words[3]
                 name = words[4]
@@ -101,13 +102,13 @@ def read_vcd(path, start, end):
                     bits = [f"{name}[{match.group(1)}]"]
                 if len(bits) != width or widths.setdefault(code, width) != width:
                     fail(f"{path}: unparsed declaration: {line.strip()}")
-                if len(scope) == 3:
-                    bits = [(scope[2], bit) for bit in bits]
+                if len(scope) == depth + 1:
+                    bits = [(scope[depth], bit) for bit in bits]
                 names.setdefault(code, []).append(bits)
         if scale is None:
             fail(f"{path} has no timescale")
         if not names:
-            fail(f"{path} holds no signal of {'.'.join(SCOPE)}")
+            fail(f"{path} holds no signal of {'.'.join(scope_path)}")
 
         def change(code, value):
             width = widths[code]
@@ -132,20 +133,57 @@ def read_vcd(path, start, end):
                         toggles[code][bit] += 1
             values[code] = value
 
+        # Single bits take this shorter path, since a workload dump holds
+        # hundreds of millions of their changes: value, since, time high, toggles
+        scalars = {code: [None, 0.0, 0.0, 0] for code, width in widths.items() if width == 1}
+        inside = False
+        lookup = scalars.get
         for line in stream:
-            first = line[:1]
-            if first == "#":
+            first = line[0]
+            if first == "0" or first == "1":
+                state = lookup(line[1:].rstrip())
+                if state is None:
+                    continue
+                value = first
+            elif first == "#":
                 now = int(line[1:]) * scale
                 if now > end:
                     break
-            elif first in "01xzXZ":
-                code = line[1:].strip()
-                if code in names:
-                    change(code, first.replace("x", "0").replace("z", "0").replace("X", "0").replace("Z", "0"))
+                inside = start < now
+                continue
+            elif first in "xzXZ":
+                state = lookup(line[1:].strip())
+                if state is None:
+                    continue
+                value = "0"
             elif first in "bB":
                 value, code = line[1:].split()
                 if code in names:
                     change(code, re.sub(r"[xzXZ]", "0", value))
+                continue
+            else:
+                continue
+            old = state[0]
+            if old == value:
+                continue
+            if old is None:
+                state[0] = value
+                state[1] = now
+                continue
+            if old == "1":
+                state[2] += max(0.0, min(now, end) - max(state[1], start))
+            state[0] = value
+            state[1] = now
+            if inside:
+                state[3] += 1
+        for code, (value, at, on, count) in scalars.items():
+            if value is not None and code not in values:
+                values[code] = value
+                since[code] = [at]
+                high[code] = [on]
+                toggles[code] = [count]
+            elif value is not None:
+                fail(f"{path}: signal {code} is dumped both as a bit and as a vector")
     if now < end - 0.001:
         fail(f"{path} ends at {now:.1f} ns, before the window's end at {end:.1f} ns")
 
@@ -171,7 +209,7 @@ def read_vcd(path, start, end):
 # cell takes the activity of a traced pin on it. Every instance pin then
 # takes its net's activity, named as in the sign-off tables.
 
-def pin_activity(instances, traced, path):
+def pin_activity(instances, traced, path, ports=PORTS):
     connections = []
     for name, (cell, pins) in instances.items():
         for pin, expression in pins.items():
@@ -191,7 +229,7 @@ def pin_activity(instances, traced, path):
     missing = set()
     with open(path, "w") as stream:
         stream.write("pin\tdensity\tduty\n")
-        for port in PORTS:
+        for port in ports:
             if port not in traced:
                 fail(f"the dump has no port {port}")
             stream.write(f"{port}\t{traced[port][0]:.6g}\t{traced[port][1]:.6g}\n")
