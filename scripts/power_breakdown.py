@@ -268,7 +268,7 @@ class Netlist:
 # the clock on from CLK to GCLK. Each clock cell records its parent cell and
 # the register and macro clock pins below it.
 
-def trace_clocks(netlist, library):
+def trace_clocks(netlist, library, built=True):
     trees = {}
     data_uses = []
     for clock in CLOCKS:
@@ -300,7 +300,7 @@ def trace_clocks(netlist, library):
                             queue.append((below, name))
                 elif kind != "physical":
                     data_uses.append(f"{name}/{pin}")
-        if not order:
+        if built and not order:
             fail(f"{clock} reaches no clock buffer from pad {pad}")
         trees[clock] = {"pad": pad, "parent": parent, "order": order, "sinks": sinks}
     return trees, data_uses
@@ -433,6 +433,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", help="Liberty files, typical corner")
     parser.add_argument("--sram-liberty", help="SRAM Liberty, typical corner")
     parser.add_argument("--title", default="workload", help="name of the activity in the report")
+    parser.add_argument("--placed", action="store_true",
+                        help="the database has no clock tree yet, so a clock pad may drive its sinks alone")
     parser.add_argument("--output", required=True, help="text report; a .csv is written beside it")
     arguments = parser.parse_args()
 
@@ -481,7 +483,7 @@ def main():
         fail(f"{len(missing)} netlist instances have no row in the power table, first {missing[0]}")
 
     # Groups
-    trees, data_uses = trace_clocks(netlist, library)
+    trees, data_uses = trace_clocks(netlist, library, not arguments.placed)
     clock_cells = {}
     for clock, tree in trees.items():
         for name in tree["order"]:

@@ -197,3 +197,29 @@ $(POWER_BUILD)/fault/idle_activity_cut.tsv: $(POWER_BUILD)/power_idle/activity.t
 
 check-power-idle-fault: $(POWER_BUILD)/fault/idle_activity_cut.tsv
 	$(call expect_failure,$(PYTHON) scripts/power_idle.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --activity $< --build $(POWER_BUILD)/fault/power_idle,$(POWER_BUILD)/fault/power_idle.log,pins have an activity)
+
+# ----------------------------------------------------------------------------
+# Workload power at placement
+# ----------------------------------------------------------------------------
+# power-place judges an RTL or flow change before the clock tree: it simulates
+# the placed netlist on the workload run of design.json, computes the power
+# with placement parasitics and ideal clocks, and breaks it down as above.
+# PLACE_POWER_BASELINE names another run's power_place.csv to compare with.
+PLACE_POWER_ODB      ?= $(FLOW_RESULT)/3_place.odb
+PLACE_POWER_BUILD    ?= $(SCRIPTS_BUILD)/power_place
+PLACE_POWER_BASELINE ?=
+
+.PHONY: power-place check-power-place-fault
+
+power-place:
+	$(PYTHON) scripts/power_place.py --odb $(PLACE_POWER_ODB) --build $(PLACE_POWER_BUILD) \
+	  $(if $(PLACE_POWER_BASELINE),--baseline $(PLACE_POWER_BASELINE))
+
+# The workload activity keeps only its first 20,000 pins, so most pins of the
+# database get none. Needs power-place's activity table.
+$(PLACE_POWER_BUILD)/fault/place_activity_cut.tsv: $(PLACE_POWER_BUILD)/activity.tsv
+	@mkdir -p $(dir $@)
+	head -n 20000 $< > $@
+
+check-power-place-fault: $(PLACE_POWER_BUILD)/fault/place_activity_cut.tsv
+	$(call expect_failure,$(PYTHON) scripts/power_place.py --odb $(PLACE_POWER_ODB) --activity $< --build $(PLACE_POWER_BUILD)/fault/power_place,$(PLACE_POWER_BUILD)/fault/power_place.log,pins have an activity)
