@@ -232,7 +232,7 @@ Other targets:
 | `make scripts` | reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`), the strict antenna deck, the power breakdown and the idle power on a final database |
 | `make power-breakdown` | workload power by group, unit, clock branch and clock gate from sign-off's instance table, with an estimate of each SRAM's access energy |
 | `make power-idle` | the same breakdown for an idle chip (both clocks running, no hits), from a simulation of the final netlist |
-| `make power-place` | workload power of a placed database (`PLACE_POWER_ODB`, default the flow's 3_place.odb) with placement parasitics and ideal clocks, its breakdown, and the flip-flop clock pins on free and gated branches; `PLACE_POWER_BASELINE` compares with another run's power_place.csv. No tree is built, so its figures leave out the tree's buffers. About 15 minutes, `make check-power-place-fault` shows it failing on a cut activity table |
+| `make power-place` | workload power of a placed database (`PLACE_POWER_ODB`, default the flow's 3_place.odb) with placement parasitics and ideal clocks, its breakdown, and the flip-flop clock pins on free and gated branches; `PLACE_POWER_BASELINE` compares with another run's power_place.csv. No tree is built, so its figures leave out the tree's buffers. About half an hour, most of it the Verilator build and the reading of a 2 GB dump; `make check-power-place-fault` shows it failing on a cut activity table |
 | `make scripts-faults` | shows each project script failing on a bad input, the spare check among them (`make check-spares-fault`) |
 | `make picture-spares` | layout picture of the final database with the spare groups highlighted |
 | `make views` | the hand-off views of the signed-off database into build/views, each read back by a second tool |
