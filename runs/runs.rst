@@ -32,7 +32,7 @@ did not reach.
    14   fea44a3   signoff  +0.062       0.000        met        +0.026  --        1      52.04%       ``signoff_run14.rst``
    15   0fa6b16   signoff  +0.062       0.000        met        +0.026  0         0      52.04%       ``signoff_run15.rst``
    16   0e1e1c6   route    --           --           --         --      0         0      52.20%       ``power_run16.rst``
-   17   0633c81   place    +0.507       0.000        +2.479     --      --        --     --           --
+   17   0633c81   place    +0.507       0.000        +2.479     --      --        --     --           ``power_run17.rst``
    ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in

@@ -163,7 +163,9 @@ signoff/plywood.toml), with every other target held. Release 1.2 stays the signe
   SRAMs 27.17, flip-flops 28.48, logic 8.78, pads 5.80 mW) and 36.880 mW idle.
 - Open: the plan expects 7.5 mW of saving against the 8.9 mW needed, and names what may close the
   gap. The first full pass with the gates (run 17, from 0633c81) placed with core setup +0.507 ns
-  (ideal clocks, placement parasitics; +0.595 ns before the gates) and then stopped in the tree
+  (ideal clocks, placement parasitics; +0.595 ns before the gates), drew 4.860 mW less than run 16
+  on the workload at placement with no tree (`make power-place`, runs/power_run17.rst), and then
+  stopped in the tree
   stage: the global router failed with GRT-0183 (heap underflow) on a clock net below bank 3's gate
   during the third balancing pass, after the raw tree spread 1.857 to 3.234 ns and two passes had
   added 460 balance buffers (142 in run 16). Most bank pipeline registers were placed outside the
