@@ -92,53 +92,6 @@ foreach lower $macros {
 }
 
 utl::info FLW 963 "[llength $channels] channels open at one end"
-
-# A gate whose registers sit in a channel is placed by the placer between
-# them and its enable logic, often outside the channel. It is moved to the
-# middle of its registers, so that the channel's driver takes it and its own
-# tree stays inside the channel. The tree's legalization places it.
-set gate_moves 0
-foreach inst [$block getInsts] {
-  if {![string match $channel_gate_pattern [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal 0]} {
-      set output [$iterm getNet]
-    }
-  }
-  if {$output eq "" || $output eq "NULL"} {
-    continue
-  }
-  set count 0
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$output getITerms] {
-    if {![$iterm isInputSignal 0]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    incr count
-    incr sum_x $x
-    incr sum_y $y
-  }
-  if {$count == 0} {
-    continue
-  }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr gate_moves
-      break
-    }
-  }
-}
-utl::info FLW 964 "$gate_moves clock gates moved into the channel of their registers"
 set channel_count 0
 foreach clock $channel_clocks {
   set root [channel_clock_root $clock]
