@@ -53,6 +53,8 @@ Run 16 lies 0.8 mW above release 1.2. It has no post-route ECO, and its combinat
 The idle chip (both clocks running, no hits, 10 us after ``hit_ready`` rises, every one of 151,538
 pins annotated) draws 36.880 mW, 41% of the workload. It is almost all clock: the free tree and the
 clock pins of the about 3,500 flip-flops on free branches.
+``make power-idle`` was run again after its dump reader changed (commit 69a9024) and gave 36.880 mW
+again.
 
 2 Units
 =======
