@@ -65,5 +65,21 @@ In the third pass the incremental global route failed:
    [ERROR GRT-0183] Net clknet_1_1_0_u_core.u_accumulator.gen_bank\[3\].u_bank.pipeline_clk: heap
    underflow during 3D maze routing.
 
+A second try of the tree stage from the same placement moved each clock gate whose registers'
+middle lies in a channel to that middle before the channel trees were made (4 gates moved; the
+change is not in the main line). Its balancing passed without the router's failure, but the raw
+spread was 1.829 to 3.300 ns and four passes with 451 balance buffers ended at 3.097 to 3.678 ns,
+over the 3.5 ns insertion limit:
+
+.. code-block:: text
+
+   [INFO FLW-0946] core_clk pass 1, sinks 1.829 to 3.300 ns, 426 balance buffers
+   [INFO FLW-0946] core_clk pass 2, sinks 2.978 to 3.678 ns, 17 balance buffers
+   [INFO FLW-0946] core_clk pass 4, sinks 3.097 to 3.678 ns, 1 balance buffers
+
+The gated trees arrive up to 1.4 ns apart before balancing, against 0.95 ns in run 16, and the
+balance buffers (three times run 16's) cost power of their own. The session ended during that
+try's repair.
+
 Routing, GDS, sign-off and the project's scripts did not run. The first full pass therefore has no
 routed power figure yet, and the RTL freeze is not declared.

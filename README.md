@@ -169,8 +169,11 @@ signoff/plywood.toml), with every other target held. Release 1.2 stays the signe
   stage: the global router failed with GRT-0183 (heap underflow) on a clock net below bank 3's gate
   during the third balancing pass, after the raw tree spread 1.857 to 3.234 ns and two passes had
   added 460 balance buffers (142 in run 16). Most bank pipeline registers were placed outside the
-  SRAM channels, so the channel drivers took only 3 of the 16 gates whose registers lie there. The
-  first full pass, the RTL freeze and the new outline are not yet done. Until the first full pass
+  SRAM channels, so the channel drivers took only 3 of the 16 gates whose registers lie there. A
+  second try of the tree stage, with 4 gates moved into their registers' channel (not in the main
+  line), balanced without that failure but ended at 3.097 to 3.678 ns with 451 balance buffers, over
+  the 3.5 ns insertion limit. The first full pass, the RTL freeze and the new outline are not yet
+  done. Until the first full pass
   the locked row `*` stays in tb/pending.
 
 Revision 2 (doc/plan.rst section 12), release 1.2 (development run 14, closing run 15;
