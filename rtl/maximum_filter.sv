@@ -62,8 +62,6 @@ module maximum_filter #(
     logic [16*EXTENDED-1:0]  judged_line [3];
     logic [7:0]              judged_row;
     logic [SLOT_BITS-1:0]    judged_slot;
-    logic [FILTER_WIDTH-1:0] judged_over;
-    logic                    judged_pending;
     logic [FILTER_WIDTH-1:0] judged_mask;
     logic                    judged_busy;
     logic                    judged_single;
@@ -105,7 +103,7 @@ module maximum_filter #(
     // The judged register frees when its last item leaves in this cycle
     assign judged_busy   = (judged_mask != '0) || judged_marker;
     assign judged_single = judged_marker || at_most_one(judged_mask);
-    assign judged_free   = !judged_pending && (!judged_busy || (peak_ready && judged_single));
+    assign judged_free   = !judged_busy || (peak_ready && judged_single);
 
     for (genvar k = 0; k < FILTER_WIDTH; k++) begin : gen_lowest
         if (k == 0) begin : gen_first
@@ -248,8 +246,8 @@ module maximum_filter #(
     // ------------------------------------------------------------------------
     // Threshold compare
     // ------------------------------------------------------------------------
-    // Taken on the held slot, so the threshold register drives no compare in
-    // the verdict cycle and may load once the held register is empty
+    // Taken on the held slot. The threshold loads only while the held
+    // register is empty, so every slot of a frame meets one value
     logic [FILTER_WIDTH-1:0] over_threshold;
 
     for (genvar k = 0; k < FILTER_WIDTH; k++) begin : gen_over
@@ -276,7 +274,6 @@ module maximum_filter #(
             end
             judged_row  <= '0;
             judged_slot <= '0;
-            judged_over <= '0;
         end else begin
             for (int l = 0; l < 3; l++) begin
                 judged_line[l]     <= extended_line[l];
@@ -284,22 +281,23 @@ module maximum_filter #(
             end
             judged_row  <= held_row;
             judged_slot <= held_slot;
-            judged_over <= over_threshold;
         end
     end
 
     // ------------------------------------------------------------------------
     // Peak rule
     // ------------------------------------------------------------------------
-    // The verdict is taken on the judged copy in the cycle after the judge.
-    // A pixel must beat the neighbours before it in raster order and at least
-    // equal the ones after it. One compare of each horizontal pair serves both
-    // pixels of the pair.
+    // The verdict is taken on the held slot's window in the judge cycle and
+    // loads the mask with the slot, so a slot with k peaks holds the judged
+    // register for k cycles (one without peaks for one). A pixel must beat
+    // the neighbours before it in raster order and at least equal the ones
+    // after it. One compare of each horizontal pair serves both pixels of
+    // the pair.
     logic [FILTER_WIDTH:0]   rises;
     logic [FILTER_WIDTH-1:0] peaks;
 
     for (genvar j = 0; j <= FILTER_WIDTH; j++) begin : gen_rise
-        assign rises[j] = $signed(judged_line[1][16*(j+1) +: 16]) > $signed(judged_line[1][16*j +: 16]);
+        assign rises[j] = $signed(extended_line[1][16*(j+1) +: 16]) > $signed(extended_line[1][16*j +: 16]);
     end
 
     for (genvar k = 0; k < FILTER_WIDTH; k++) begin : gen_peak
@@ -307,27 +305,24 @@ module maximum_filter #(
         logic [2:0]         above;
         logic [2:0]         below;
 
-        assign centre = $signed(judged_line[1][16*(k+1) +: 16]);
+        assign centre = $signed(extended_line[1][16*(k+1) +: 16]);
 
         for (genvar d = 0; d < 3; d++) begin : gen_vertical
-            assign above[d] = centre > $signed(judged_line[0][16*(k+d) +: 16]);
-            assign below[d] = !($signed(judged_line[2][16*(k+d) +: 16]) > centre);
+            assign above[d] = centre > $signed(extended_line[0][16*(k+d) +: 16]);
+            assign below[d] = !($signed(extended_line[2][16*(k+d) +: 16]) > centre);
         end
 
-        assign peaks[k] = judged_over[k] && (&above) && (&below) && rises[k] && !rises[k+1];
+        assign peaks[k] = over_threshold[k] && (&above) && (&below) && rises[k] && !rises[k+1];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            judged_pending     <= 1'b0;
             judged_mask        <= '0;
             judged_marker      <= 1'b0;
             judged_marker_type <= '0;
             judged_marker_data <= '0;
         end else begin
-            judged_pending <= judge;
-
-            if (judged_pending) begin
+            if (judge) begin
                 judged_mask <= peaks;
             end else if (peak_ready) begin
                 judged_mask <= remaining;
