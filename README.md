@@ -277,6 +277,10 @@ Release 1.2 (a8052f0) builds release 1.1 and, on it, revision 2:
     signoff run signoff/plywood.toml --release
     signoff run signoff/plywood_eco.toml --release
 
+The revision 2 ECO (eco/ and signoff/plywood_eco.toml) stays in the tree for that build. The main
+line carries revision 2 in its RTL, so neither the Makefile nor CI uses those files, and they run
+only at a8052f0.
+
 The views of release 1.2 land in build/views_rev2 and those of release 1.1 in build/views (GDS,
 netlists, SDC of each mode, SPEF and Liberty models at three corners, LEF abstract, pad list, spare
 table, clock report and clock-to-out band; doc/integration.rst section 7). Release 1.1 alone is built
