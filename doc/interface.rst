@@ -43,7 +43,9 @@ described in section 10.
 2 Clocks
 ========
 
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other, and their rated frequencies are given below. Either
+clock may run at any frequency up to its rated one, at any ratio to the other. The figures of
+section 8 hold at the rated frequencies.
 
 .. table:: Clocks
 
@@ -130,9 +132,8 @@ hold:
 - ``p`` is greater than or equal to its neighbours at (r, c+1), (r+1, c-1), (r+1, c) and (r+1, c+1).
 - ``p`` is greater than its neighbours at (r-1, c-1), (r-1, c), (r-1, c+1) and (r, c-1).
 
-Neighbours outside the frame count as zero. The rule gives exactly one peak for a flat pair or a flat
-plateau's first pixel in raster order, and no two peaks are adjacent horizontally, vertically or
-diagonally.
+Neighbours outside the frame count as zero. The rule gives exactly one peak for a flat pair, and no
+two peaks are adjacent horizontally, vertically or diagonally.
 
 4.3 Centroid
 ------------
@@ -200,24 +201,25 @@ The register map is given below. Addresses not listed are unmapped.
 
 .. table:: Register map
 
-   ===========  ===============  ====  =======  ==================================================
-   Address      Name             Type  Reset    Contents
-   ===========  ===============  ====  =======  ==================================================
-   0x00 - 0x30  TEMPLATE         RW    0x00     coefficient ``T[i][j]`` at address ``7*i + j``,
-                                                signed two's complement
-   0x40         ROWS             RW    0x03     1:0 ``(n - 1) / 2`` for n active rows;
-                                                7:2 read as zero, ignored on write
-   0x41         THRESHOLD_LOW    RW    0xFF     threshold bits 7:0
-   0x42         THRESHOLD_HIGH   RW    0x7F     6:0 threshold bits 14:8; 7 reads as zero
-   0x43         CONTROL          W     0x00     0 FRAME_CLEAR: writing 1 sets the frame
-                                                number to zero; reads as zero
-   0x44         STATUS           RW1C  0x00     0 ORDER, 1 ADDRESS (sticky flags, section 5.1);
-                                                2 LATE in revision 2 (section 5.2);
-                                                7:2 read as zero in revision 1, 7:3 in revision 2
-   0x48         IDENTIFICATION   R     0xBD     chip identification
-   0x49         REVISION         R     0x01     design revision: 0x01 in revision 1,
-                                                0x02 in revision 2
-   ===========  ===============  ====  =======  ==================================================
+   ===========  ===============  ====  ===================  ========================================
+   Address      Name             Type  Reset                Contents
+   ===========  ===============  ====  ===================  ========================================
+   0x00 - 0x30  TEMPLATE         RW    0x00                 coefficient ``T[i][j]`` at address
+                                                            ``7*i + j``, signed two's complement
+   0x40         ROWS             RW    0x03                 1:0 ``(n - 1) / 2`` for n active rows;
+                                                            7:2 read as zero, ignored on write
+   0x41         THRESHOLD_LOW    RW    0xFF                 threshold bits 7:0
+   0x42         THRESHOLD_HIGH   RW    0x7F                 6:0 threshold bits 14:8; 7 reads as zero
+   0x43         CONTROL          W     0x00                 0 FRAME_CLEAR: writing 1 sets the frame
+                                                            number to zero; reads as zero
+   0x44         STATUS           RW1C  0x00                 0 ORDER, 1 ADDRESS (sticky flags,
+                                                            section 5.1); 2 LATE in revision 2
+                                                            (section 5.2); 7:2 read as zero in
+                                                            revision 1, 7:3 in revision 2
+   0x48         IDENTIFICATION   R     0xBD                 chip identification
+   0x49         REVISION         R     0x01 in revision 1,  design revision
+                                       0x02 in revision 2
+   ===========  ===============  ====  ===================  ========================================
 
 After reset the threshold is 32767, so no peak is reported until a lower threshold is written.
 
@@ -230,8 +232,9 @@ REVISION. Such a write changes nothing, and such a read returns zero. A read of 
 and sets no flag. Writing 1 to a STATUS bit clears that flag.
 
 ``status`` is high while either flag is set. The flags cross into the I/O domain through a
-synchronizer, so ``status`` shows a change at most four ``io_clk`` cycles after the read-back record
-of a later STATUS read has been sent. ``status`` is low while either domain is in reset.
+synchronizer, so ``status`` shows a change at most four ``io_clk`` cycles after the rising edge
+that transfers the second word of the read-back record of a later STATUS read. Without such a read
+no bound is given. ``status`` is low while either domain is in reset.
 
 5.2 Late configuration flag (revision 2)
 ----------------------------------------
@@ -254,7 +257,9 @@ drive ``status``, and ORDER and ADDRESS behave exactly as in revision 1.
 
 ``rst_n`` is the only reset. Asserting it resets both clock domains at once, without a clock. It is
 released through a synchronizer in each domain, so each domain leaves reset on the second rising edge
-of its own clock after ``rst_n`` rises.
+of its own clock after ``rst_n`` rises. ``rst_n`` must be held low for at least 5 ns. This is the
+minimum reset pulse width of the synchronizer flip-flops at the slow corner (1.08 V, 125 C) plus the
+largest difference between the falling and rising delays of the input pad, rounded up.
 
 While the core domain is in reset, the input bus accepts nothing. After it leaves reset it clears the
 accumulator, which takes 256 ``core_clk`` cycles, and only then may ``hit_ready`` rise. The words
@@ -295,7 +300,7 @@ stall.
 8 Throughput
 ============
 
-The throughput of the core is given below for ``core_clk`` at 137 MHz.
+The throughput of the core is given below in core cycles.
 
 .. table:: Throughput
 
@@ -304,12 +309,15 @@ The throughput of the core is given below for ``core_clk`` at 137 MHz.
    =================================  =========================================================
    hit with n active rows             ``ceil(n / 2)``, so 4 with seven rows
    configuration word                 1
-   row judgement (drain)              ``768 / FILTER_WIDTH``, 96 at the chosen width
+   row judgement (drain)              ``768 / FILTER_WIDTH`` (96 at the chosen width), plus one
+                                      cycle for each peak beyond three in a group of
+                                      ``FILTER_WIDTH`` columns
    =================================  =========================================================
 
 The input delivers up to 50 M words/s and the core retires 34.25 M hits/s with seven rows. A frame
-keeps one hit every four core cycles while it makes at most about 0.7 peaks for each hit. A denser
-frame is limited by the output bus.
+keeps one hit every four core cycles while it makes at most about 0.7 peaks for each hit and no
+group of ``FILTER_WIDTH`` columns of a row holds more than three peaks. A frame with more peaks for
+each hit is limited by the output bus.
 
 9 Resources shared by requests
 ==============================

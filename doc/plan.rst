@@ -122,8 +122,8 @@ end with a zero right neighbour. Its working threshold loads only when the thres
 frame arrives, behind the last row of the previous frame.
 
 A segment of 16 pixels holds at most eight peaks, because no two peaks are adjacent. The centroid
-unit takes one peak a cycle. A slot with more peaks than the three cycles of its segment allow stalls
-the filter. The centroid forms the moments of section 4.3 of the Interface Specification and divides
+unit takes one peak a cycle. A slot with more peaks than its three cycles allow stalls the filter,
+one cycle for each peak beyond three. The centroid forms the moments of section 4.3 of the Interface Specification and divides
 them in two pipelined restoring dividers, one quotient bit a step.
 
 4 Clocks, resets and modes
@@ -340,10 +340,10 @@ delay cells on the pins that flip-flops drive directly.
 9 Power grid and timing budgets
 ===============================
 
-Standard-cell rails run on Metal1. Metal5 carries horizontal straps, dense over the SRAMs where they
-cross the macros' Metal4 supply pins and sparse over logic. TopMetal1 carries vertical straps and
-TopMetal2 horizontal straps, with a core ring on both. The core is fed from the five core pairs on the
-north and south sides. The chip is estimated at 150 mW, 125 mA at 1.2 V, so the static drop budget of
+Standard-cell rails run on Metal1. Metal5 carries horizontal straps over the SRAMs, where they cross
+the macros' Metal4 supply pins, and is left to signals over logic, because straps there block the
+rails' via stacks to TopMetal1. TopMetal1 carries vertical straps and TopMetal2 horizontal straps,
+with a core ring on both. The core is fed from the five core pairs on the north and south sides. The chip is estimated at 150 mW, 125 mA at 1.2 V, so the static drop budget of
 3% is 36 mV on each rail.
 
 The paths that set the design are given below for the slow corner with 5% OCV.
@@ -658,32 +658,32 @@ B1 and B2, and O21AI with A1 and A2 joined is a NAND of A1 and B1.
 
 .. table:: Spares used
 
-   ===================  ======  ========  =======================================  ====================
-   Spare                Kind    Group     Inputs                                   Output net
-   ===================  ======  ========  =======================================  ====================
-   ``nand2_0``          nand2   south_g19 write_rows, write_low (both inverted)    ``eco_write_rows_low``
-   ``inv_0``            inv     south_g19 ``eco_write_rows_low``                   ``eco_write_rows_low_n``
-   ``nand2_1``          nand2   south_g19 ``eco_write_rows_low_n``, write_high     ``eco_write_registers``
-                                          (inverted)
-   ``o21ai_0``          o21ai   south_g19 A1 write_template, A2                    ``eco_late_set_n``
-                                          ``eco_write_registers``, B1 fo
-   ``nor2_0``           nor2    south_g19 write (inverted), select_status          ``eco_write_status``
-                                          (inverted)
-   ``sdfcore_0``        sdfcore south_g19 D ``eco_late_next``; clock, reset, scan  ``spare_south_g19_``
-                                          enable and scan input as before          ``sdfcore_0_q`` (LATE)
-   ``nand2_0``          nand2   south_g7  ``eco_write_status``, write_data[2]      ``eco_late_clear_n``
-   ``nand2_1``          nand2   south_g7  LATE, ``eco_late_clear_n``               ``eco_late_keep_n``
-   ``o21ai_0``          o21ai   south_g7  A1 and A2 ``eco_late_set_n``, B1         ``eco_late_next``
-                                          ``eco_late_keep_n``
-   ``nor2_0``           nor2    south_g1  address[7:4] != 4, address[3:0] != 9     ``eco_select_revision``
-   ``nand2_0``          nand2   south_g1  ``eco_select_revision``, read            ``eco_read_revision_n``
-   ``xnor2_0``          xnor2   south_g1  payload bit 1, ``eco_read_revision_n``   ``eco_payload_1``
-   ``nand2_1``          nand2   south_g1  payload bit 0, ``eco_read_revision_n``   ``eco_payload_0_n``
-   ``inv_0``            inv     south_g1  ``eco_payload_0_n``                      ``eco_payload_0``
-   ``a22oi_0``          a22oi   south_g1  B1 read, B2 select_status                ``eco_read_status_n``
-   ``mux2_0``           mux2    south_g1  A0 LATE, A1 payload bit 2, S             ``eco_payload_2``
-                                          ``eco_read_status_n``
-   ===================  ======  ========  =======================================  ====================
+   ===================  =======  =========  =======================================  ====================
+   Spare                Kind     Group      Inputs                                   Output net
+   ===================  =======  =========  =======================================  ====================
+   ``nand2_0``          nand2    south_g19  write_rows, write_low (both inverted)    ``eco_write_rows_low``
+   ``inv_0``            inv      south_g19  ``eco_write_rows_low``                   ``eco_write_rows_low_n``
+   ``nand2_1``          nand2    south_g19  ``eco_write_rows_low_n``, write_high     ``eco_write_registers``
+                                            (inverted)
+   ``o21ai_0``          o21ai    south_g19  A1 write_template, A2                    ``eco_late_set_n``
+                                            ``eco_write_registers``, B1 fo
+   ``nor2_0``           nor2     south_g19  write (inverted), select_status          ``eco_write_status``
+                                            (inverted)
+   ``sdfcore_0``        sdfcore  south_g19  D ``eco_late_next``; clock, reset, scan  ``spare_south_g19_``
+                                            enable and scan input as before          ``sdfcore_0_q`` (LATE)
+   ``nand2_0``          nand2    south_g7   ``eco_write_status``, write_data[2]      ``eco_late_clear_n``
+   ``nand2_1``          nand2    south_g7   LATE, ``eco_late_clear_n``               ``eco_late_keep_n``
+   ``o21ai_0``          o21ai    south_g7   A1 and A2 ``eco_late_set_n``, B1         ``eco_late_next``
+                                            ``eco_late_keep_n``
+   ``nor2_0``           nor2     south_g1   address[7:4] != 4, address[3:0] != 9     ``eco_select_revision``
+   ``nand2_0``          nand2    south_g1   ``eco_select_revision``, read            ``eco_read_revision_n``
+   ``xnor2_0``          xnor2    south_g1   payload bit 1, ``eco_read_revision_n``   ``eco_payload_1``
+   ``nand2_1``          nand2    south_g1   payload bit 0, ``eco_read_revision_n``   ``eco_payload_0_n``
+   ``inv_0``            inv      south_g1   ``eco_payload_0_n``                      ``eco_payload_0``
+   ``a22oi_0``          a22oi    south_g1   B1 read, B2 select_status                ``eco_read_status_n``
+   ``mux2_0``           mux2     south_g1   A0 LATE, A1 payload bit 2, S             ``eco_payload_2``
+                                            ``eco_read_status_n``
+   ===================  =======  =========  =======================================  ====================
 
 Every spare input used leaves its tie net. The nets that lose pins are the ties ``tie_0`` and
 ``tie_2`` of groups ``south_g19`` and ``south_g7``, ``tie_0``, ``tie_1`` and ``tie_2`` of
