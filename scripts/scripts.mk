@@ -19,7 +19,7 @@ SPARES_ARGS     ?=
 
 .PHONY: scripts reset-sim clock-report hold-area utilization current-density scan-flush spares \
         scripts-faults check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
-        check-utilization-fault check-scan-flush-fault check-spares-fault
+        check-hold-area-name-fault check-utilization-fault check-scan-flush-fault check-spares-fault
 
 # ----------------------------------------------------------------------------
 # Measurements
@@ -72,7 +72,7 @@ define expect_failure
 endef
 
 scripts-faults: check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
-                check-utilization-fault check-scan-flush-fault check-spares-fault \
+                check-hold-area-name-fault check-utilization-fault check-scan-flush-fault check-spares-fault \
                 check-power-breakdown-fault check-power-idle-fault
 
 # The status register loses its reset in a copy of the synthesized netlist
@@ -90,6 +90,18 @@ check-clock-report-fault:
 
 check-hold-area-fault:
 	$(call expect_failure,$(PYTHON) scripts/hold_area.py --odb $(SCRIPTS_RESULTS)/3_place.odb,$(SCRIPTS_BUILD)/fault/hold_area.log,has no clock tree)
+
+# A copy of the hold database in which the first hold buffer is named
+# hold_eco_<N>, as a tool that puts an underscore before its counter would
+# name the ECO's delay cells
+$(SCRIPTS_BUILD)/fault/hold_renamed.odb: $(HOLD_ODB)
+	@mkdir -p $(dir $@)
+	printf '%s\n' 'read_db $(abspath $<)' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[regexp {^hold(\d+)$$} [$$inst getName] -> number]} { $$inst rename hold_eco_$$number; break } }' \
+	  'write_db $(abspath $@)' | openroad -no_init -no_splash -exit
+
+check-hold-area-name-fault: $(SCRIPTS_BUILD)/fault/hold_renamed.odb
+	$(call expect_failure,$(PYTHON) scripts/hold_area.py --odb $<,$(SCRIPTS_BUILD)/fault/hold_renamed.log,instances named hold but matching neither)
 
 # The floorplan database holds cells that are not placed yet
 check-utilization-fault:
