@@ -21,8 +21,9 @@ set channel_min_sinks  8
 set channel_inset      15.0
 set channel_flush      5.0
 
-# Clock gates inside a channel hang on its driver too, or the builder feeds
-# them round the SRAM ends like the registers above.
+# A clock gate inside a channel moves to the channel's mouth and stays on the
+# root net. On the channel's driver it came one tree level late, and its own
+# subtree then set the latest sinks of the core (banks 2, 3, 6 and 7).
 set channel_gate_pattern sg13g2_*lgcp_*
 
 set block [ord::get_db_block]
@@ -44,6 +45,93 @@ proc channel_clock_root {clock} {
   }
   utl::error FLW 960 "No pad cell on the $clock port"
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate split
+# ----------------------------------------------------------------------------
+# A gate whose registers spread over much of the core gets a deep subtree of
+# its own below it: the centroid unit's 643 registers span 0.8 x 1.3 mm and
+# arrived up to 0.4 ns after the other gated branches. Such a gate is cloned,
+# each copy with the same clock, enable and test inputs and a slice of the
+# registers along the longer side, and stands at its slice's centre.
+set split_min_sinks  400
+set split_min_reach  1200.0
+set split_slice      200
+
+set split_count 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match $channel_gate_pattern [$master getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal 0]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq ""} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal 0]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] < $split_min_sinks} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($width + $height) < $split_min_reach * $dbu} {
+    continue
+  }
+  set axis   [expr {$height > $width ? 1 : 0}]
+  set sinks  [lsort -integer -index $axis $sinks]
+  set pieces [expr {int(ceil([llength $sinks] / double($split_slice)))}]
+  set size   [expr {int(ceil([llength $sinks] / double($pieces)))}]
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    set slice [lrange $sinks [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $slice {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    set centre_x [expr {$sum_x / [llength $slice]}]
+    set centre_y [expr {$sum_y / [llength $slice]}]
+    if {$piece == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_split$piece"]
+      set net  [odb::dbNet_create $block "[$output getName]_split$piece"]
+      $net setSigType [$output getSigType]
+      foreach iterm [$gate getITerms] {
+        set pin [$copy findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal 0]} {
+          $pin connect $net
+        } elseif {[$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} {
+          $pin connect [$iterm getNet]
+        }
+      }
+      foreach sink $slice {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr split_count
+    }
+    $copy setLocation $centre_x $centre_y
+    $copy setPlacementStatus PLACED
+  }
+  utl::info FLW 973 [format "%s: %d registers over %.0f x %.0f um split into %d gates of up to %d" \
+    [$gate getName] [llength $sinks] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] $pieces $size]
+}
+utl::info FLW 974 "$split_count clock gate copies"
 
 # Channels: the gap between two macros stacked in one column with nothing
 # between them, open at one end only. The mouth is the open end.
@@ -112,7 +200,9 @@ foreach clock $channel_clocks {
         lappend pins $iterm
       } elseif {[string match $channel_gate_pattern [[[$iterm getInst] getMaster] getName]] &&
                 [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins $iterm
+        set gate [$iterm getInst]
+        $gate setLocation [expr {int($mouth_x)}] [expr {int(($y0 + $y1) / 2 + 10 * $dbu * (1 + $gate_count))}]
+        $gate setPlacementStatus PLACED
         incr gate_count
       }
     }
@@ -137,8 +227,8 @@ foreach clock $channel_clocks {
     }
     $buffer setLocation [expr {int($mouth_x)}] [expr {int(($y0 + $y1) / 2)}]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 961 [format "%-8s channel %d between %s and %s: %d sinks, %d of them clock gates, on clkbuf_%s" \
-      $clock $channel_count $lower $upper [llength $pins] $gate_count $name]
+    utl::info FLW 961 [format "%-8s channel %d between %s and %s: %d sinks on clkbuf_%s, %d clock gates moved to the mouth" \
+      $clock $channel_count $lower $upper [llength $pins] $name $gate_count]
   }
 }
 utl::info FLW 962 "$channel_count channel trees"
