@@ -13,6 +13,7 @@ all: place
 
 include model/model.mk
 include tb/tb.mk
+include tb/rate.mk
 include flow/flow.mk
 include scripts/scripts.mk
 include flow/eco.mk
