@@ -25,7 +25,7 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 # The function checks run first and the flow after them, so that neither slows
 # the other's timed runs; each signoff run gets its own output folder.
-ci: ci-function ci-place
+ci: ci-function rate ci-place
 
 ci-function:
 	signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-function

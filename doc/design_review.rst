@@ -52,8 +52,10 @@ bank models are described in PLYWOOD-BDD Bank Models.
           of skew against 0.6 ns.                                       SRAM input hold is met with delay cells.            (``make clock-report``, ``make
                                                                                                                             hold-area``; run 5 misses the core skew
                                                                                                                             at 0.705 ns slow)
-   R10    64 isolated peaks a row need 351 core cycles of     minor     The limit of about 0.7 peaks a hit is stated, and   ``+test=dense``, and the peak rate that
-          output against 304 of core work.                              the workload keeps inside it.                       ``+test=workload`` prints
+   R10    64 isolated peaks a row need 351 core cycles of     minor     The limit of about 0.7 peaks a hit, with at most    ``make rate``: cycles per hit on a frame
+          output against 304 of core work.                              three peaks in a group of ``FILTER_WIDTH``          at 0.67 peaks a hit with three peaks in
+                                                                        columns, is stated, and the filter judges such a    each group, and the row drain with and
+                                                                        group at the drain's full rate.                     without such peaks, at both widths
    R11    A ceiling of 62,000 cells allows twice the          minor     None. The locked value is a ceiling against gross   cell count at first synthesis and as
           planned size.                                                 growth; the planned size is tracked by the cells-   placed, in the run records
                                                                         as-placed figure.

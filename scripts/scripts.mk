@@ -27,7 +27,7 @@ SPARES_ARGS     ?=
 # Each target fails when its figure misses the target or the script cannot
 # run. RESET_NETLIST empty simulates the RTL of design.json.
 
-scripts: reset-sim clock-report hold-area utilization current-density scan-flush spares antenna-strict power-breakdown power-idle
+scripts: rate reset-sim clock-report hold-area utilization current-density scan-flush spares antenna-strict power-breakdown power-idle
 
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py --build $(SCRIPTS_BUILD)/reset_sim \
@@ -73,7 +73,7 @@ endef
 
 scripts-faults: check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
                 check-hold-area-name-fault check-utilization-fault check-scan-flush-fault check-spares-fault \
-                check-power-breakdown-fault check-power-idle-fault
+                check-power-breakdown-fault check-power-idle-fault check-rate-fault
 
 # The status register loses its reset in a copy of the synthesized netlist
 $(SCRIPTS_BUILD)/fault/reset_lost.v: $(SCRIPTS_RESULTS)/1_2_yosys.v
