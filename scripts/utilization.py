@@ -15,7 +15,7 @@ PLANNED_CELLS = 43069
 
 parser = argparse.ArgumentParser(description="Utilization of the core and the cells as placed")
 parser.add_argument("--odb", required=True, help="placed database, any stage from 3_place.odb on")
-parser.add_argument("--hold-pattern", default=r"^hold\d+$", help="instance names of hold buffers")
+parser.add_argument("--hold-pattern", default=r"^hold(_eco)?\d+$", help="instance names of hold buffers and the ECO's hold cells")
 arguments = parser.parse_args()
 
 # Run again inside OpenROAD when started from a plain Python
