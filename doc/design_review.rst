@@ -148,9 +148,9 @@ bank models are described in PLYWOOD-BDD Bank Models.
           of 0.26 to 0.47 ns on one side of the loop, with
           the 0.15 ns budget between gated and free
           branches, gives -0.088 ns.
-   P4     A bank's gate inside an SRAM channel stays on the   serious   The channel driver of each SRAM channel also takes  the clock report at both corners, and the
-          tool's tree, which places branch points as if the             the clock pins of the gates in that channel.        tree log listing each channel's gates
-          core were empty, so the channel's registers are                                                                   under its driver
+   P4     A bank's gate inside an SRAM channel stays on the   serious   A gate inside an SRAM channel moves to the          the clock report at both corners, and the
+          tool's tree, which places branch points as if the             channel's mouth before the tree is built and stays  tree log listing the gates moved to each
+          core were empty, so the channel's registers are               on the root net.                                    channel's mouth
           fed round the SRAM ends as in run 12 (insertion
           3.564 ns, skew 0.685 ns), with the gate's delay on
           top.

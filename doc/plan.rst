@@ -904,21 +904,28 @@ clock-to-out band is release 1.2's (design review P8).
    ===========================================  =====  ================================================  ============================
    Gate                                         Count  Enable                                            Placed
    ===========================================  =====  ================================================  ============================
-   bank pipeline (``u_pipeline_gate``)          8      any of the request, read, update and result       in the bank's SRAM channel,
-                                                       stages holding a write or drain (registers)       under the channel driver
+   bank pipeline (``u_pipeline_gate``)          8      any of the request, read, update and result       at the mouth of the bank's
+                                                       stages holding a write or drain (registers)       SRAM channel
    crossbar lane fields (``u_lane_gate``)       1      the sequencer's lane 0 valid register (lane 1 is  spine
                                                        never valid without lane 0)
-   crossbar channel drain (``u_channel_gate``)  8      drain flow register of the slot and the one       in the bank's SRAM channel,
-                                                       after, so the idle banks' zero still loads        under the channel driver
+   crossbar channel drain (``u_channel_gate``)  8      drain flow register of the slot and the one       spine
+                                                       after, so the idle banks' zero still loads
    crossbar spine drain (``u_spine_gate``)      1      drain flow, one stage later                       spine
    centroid stages (``u_pipeline_gate``)        1      a peak offered, or a valid bit in a stage that    south
                                                        still moves on
    sequencer tag stages (``u_tag_gate``)        1      any valid bit of tag stages 0 to 5                south
    ===========================================  =====  ================================================  ============================
 
-Each gated group gets a tree of its own below its gate. The channel driver of each SRAM channel
-takes the clock pins of the gates inside the channel too (design review P4), so that a gate there is
-reached from the channel's mouth and not round the SRAM ends. Every register of a bank's loop (read
+Each gated group gets a tree of its own below its gate. A gate that the placer puts inside an SRAM
+channel is moved to the channel's mouth before the tree is built and stays on the root net, so that
+the tree reaches it from the spine and not round the SRAM ends, and its own tree enters the channel
+from the mouth (design review P4). Under the channel's driver such a gate came one tree level late,
+and the four bank gates there set the core's latest sinks (3.61 ns before the trunk, placement
+parasitics). A gate with at least 400 registers spread over at least 1.2 mm (half perimeter) is
+cloned before the tree is built, each copy with the gate's clock, enable and test inputs, into
+slices of at most 200 registers along the longer side, each copy at its slice's centre: the centroid
+unit's gate (643 registers over 0.78 x 1.33 mm) becomes four and the filter's judged-slot gate (493)
+three. Every register of a bank's loop (read
 register, forward selects, update stage and both result registers) is behind the bank's one gate,
 so no gate boundary falls inside the loop (design review P3). The SRAM clock pins stay on free
 branches, so the bank's address, data and enables now leave the gated branch for the macro's free
