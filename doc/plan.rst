@@ -117,7 +117,9 @@ never stalls the drain.
 =============================
 
 The filter collects the three lines of each slot and judges a slot when the next one has arrived,
-because the rightmost pixel needs its right neighbour. The last slot of a row is judged at the row's
+because the rightmost pixel needs its right neighbour. The verdict is taken as the slot moves into
+the judged register, so a slot holds that register for one cycle for each peak, and for one cycle
+when it has none. The last slot of a row is judged at the row's
 end with a zero right neighbour. Its working threshold loads only when the threshold marker of a new
 frame arrives, behind the last row of the previous frame.
 
@@ -180,14 +182,22 @@ Metal4, so the macros are placed in R0, MX, MY or R180 only.
 
 The lanes retire one hit every four core cycles with seven rows, 34.25 M hits/s. The input delivers
 up to 50 M words/s, and the output carries 25 M records/s, one every 5.48 core cycles. A frame
-therefore keeps its hit rate while it makes at most about 0.7 peaks for each hit. Denser frames are
-limited by the output.
+therefore keeps its hit rate while it makes at most about 0.7 peaks for each hit and no group of
+``FILTER_WIDTH`` columns holds more than three peaks. Denser frames are limited by the output, and
+a group with more peaks by the filter (section 3).
 
 The workload figure ``cycles_per_hit`` is the number of core cycles from the first hit accepted to
 the frame-end record, less ``768 / FILTER_WIDTH`` cycles for each row drained, divided by the number
 of hits. The goal is at most 4.1, which leaves 0.1 cycle a hit for the crossings, the pipeline fill at
 the ends of the frame and any gap between scatter and drain. The sparse figure ``drain_cycles`` is
 the number of core cycles for each row drained in a frame with very few hits.
+
+The locked workload makes only 0.24 peaks a hit, so the rate check (``make rate``) holds the bound
+with a bench of its own, on the chip (width 8) and on ``plywood_core`` (width 16). It measures
+``cycles_per_hit`` on a frame at 0.67 peaks a hit, whose even rows hold three isolated peaks in every
+group of ``FILTER_WIDTH`` columns, against the goal of 4.1, and the drain of one row with three peaks
+in every slot against the same row without peaks, which may differ by at most four core cycles (the
+frame end is seen only at ``io_clk`` edges, 2.74 core cycles apart).
 
 7 Floorplan
 ===========
@@ -376,7 +386,7 @@ Models.
 --------------
 
 The top-level testbench is written from the Interface Specification and compares every record with
-the reference model. Its eleven runs cover every line and branch of the RTL. Three mutants of the
+the reference model. Its twelve runs cover every line and branch of the RTL. Three mutants of the
 default draw survive, and each is believed equivalent under every reachable state, by the reasoning
 below. No proof of these was completed, because the sign-off command's own proof stayed undecided.
 
