@@ -37,6 +37,64 @@ foreach entry $::sram_clock_pins {
 source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
 
 # ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+# The builder drives the leaf buffers of a compact gated branch straight from
+# the branch's root buffer, up to 32 of them, over the Liberty fanout limit of
+# 8. The loads of such a net are halved along the longer side of their box
+# until each part holds at most eight, and each part gets a buffer of its own
+# at its centre.
+proc fanout_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads  [lsort -integer -index [expr {$height > $width ? 1 : 0}] $loads]
+  set half   [expr {[llength $loads] / 2}]
+  return [concat [fanout_groups [lrange $loads 0 [expr {$half - 1}]] $limit] \
+                 [fanout_groups [lrange $loads $half end] $limit]]
+}
+
+set fanout_cell  sg13g2_buf_8
+set fanout_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal 0]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= $max_fanout} {
+    continue
+  }
+  set groups [fanout_groups $loads $max_fanout]
+  foreach group $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+    insert_buffer -buffer_cell $fanout_cell -load_pins $pins -location $location -buffer_name clkbuf_fanout
+    incr fanout_count
+  }
+  utl::info FLW 975 [format "%s: %d loads behind %d buffers" [$net getName] [llength $loads] [llength $groups]]
+}
+utl::info FLW 976 "$fanout_count fanout buffers in the clock trees"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Trunk and centre tap
 # ----------------------------------------------------------------------------
 # The builder makes one tree for the registers and one for the clock gates,
