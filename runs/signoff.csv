@@ -1,21 +1,21 @@
 name,figure,value
 plywood,bench_cycles_per_hit,4.007
-plywood,bench_drain_cycles,96.22
+plywood,bench_drain_cycles,96.21
 plywood,bench_hit_fifo_words,261
 plywood,bench_peaks_per_hit,0.243
-plywood,cell_area_um2,875040
+plywood,cell_area_um2,899805
 plywood,core_area_um2,3.53117e+06
 plywood,die_area_um2,6.79077e+06
 plywood,excepted_endpoints,168
 plywood,exceptions,12
-plywood,hold_slack_ns,0.026281
+plywood,hold_slack_ns,0.03013
 plywood,max_delays_ns,7
 plywood,period_ns,7.299
-plywood,power_mw,88.0738
-plywood,setup_slack_ns,0.06207
-plywood,synth_cells,32097
-plywood,timed_endpoints,41995
-plywood,wire_length_um,2.92669e+06
+plywood,power_mw,87.6235
+plywood,setup_slack_ns,0.111347
+plywood,synth_cells,32189
+plywood,timed_endpoints,42150
+plywood,wire_length_um,3.00602e+06
 plywood-rev2,bench_cycles_per_hit,4.007
 plywood-rev2,bench_drain_cycles,96.22
 plywood-rev2,bench_hit_fifo_words,261

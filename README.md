@@ -7,12 +7,13 @@ sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock
 72 pads and about 42,200 standard cells as placed, 719 of them spare cells for fixes in metal (16 in
 use since revision 2), on a die of 2.49 x 2.73 mm.
 
-<img src="runs/pictures/route_run13.png" width="300" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="300" alt="spare groups, run 13"> <img src="runs/pictures/branches_run15.png" width="225" alt="revision 2 wiring, run 15">
+<img src="runs/pictures/route_run18.png" width="300" alt="routed chip, run 18"> <img src="runs/pictures/route_run13.png" width="300" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="300" alt="spare groups, run 13"> <img src="runs/pictures/branches_run15.png" width="225" alt="revision 2 wiring, run 15">
 
-The pictures show the release 1.1 database (run 13) after routing and the ECO: on the left hit FIFO
+The first picture is the main line, release 2.0, after routing and the ECO in run 18. The others
+show the release 1.1 database (run 13) after routing and the ECO: hit FIFO
 and peak FIFO at the top, the eight accumulator banks in two columns with their channels, and the
-logic in the spine and the south; in the middle the 43 spare groups (green) over the Metal2 routing.
-On the right, revision 2's change in run 15, over about 370 x 490 um of the south logic: new and
+logic in the spine and the south; then the 43 spare groups (green) over the Metal2 routing; last,
+revision 2's change in run 15, over about 370 x 490 um of the south logic: new and
 rerouted nets yellow, tapped nets cyan with their release wiring, used spares red and the other
 spares of their groups magenta.
 
@@ -71,37 +72,40 @@ trees met both limits with margin (runs/signoff_run13.rst, doc/design_review.rst
 
 ## Targets and measured results
 
-The table gives each target of the specification against the figures measured on release 1.2
-(revision 2) and release 1.1 in run 15 (`make signoff` in a clean clone of 0fa6b16 beside the locked
-limits, runs/signoff_run15.rst); release 1.1's figures equal those of its own closing run, run 13
-(b7a1f31). Slack is sign-off's worst over both modes and three corners with extracted parasitics.
+The table gives each target of the specification against the main line, release 2.0, in run 18
+(files of commit abfaede, runs/signoff_run18.rst), which is not signed off, and against release 1.2
+(revision 2), the signed-off release, in run 15 (`make signoff` in a clean clone of 0fa6b16 beside
+the locked limits, runs/signoff_run15.rst). Release 1.1's figures equal release 1.2's except where
+the release 1.1 table above says otherwise. Slack is sign-off's worst over both modes and three
+corners with extracted parasitics.
 
-| Target | Specification | Release 1.2, revision 2 (run 15) | Release 1.1 (run 15, as run 13) |
+| Target | Specification | Main line, release 2.0 (run 18) | Release 1.2 (run 15) |
 |---|---|---|---|
-| core clock | 137 MHz (7.299 ns) | setup +0.062 ns | setup +0.062 ns |
+| sign-off | `SIGNOFF PASS` | **miss:** `SIGNOFF FAIL`, 27 checks passed; electrical (clock fanout) and goals (power) failed | `SIGNOFF PASS`, 30 passed |
+| core clock | 137 MHz (7.299 ns) | setup +0.111 ns | setup +0.062 ns |
 | I/O clock | 50 MHz (20 ns) | met within the same figure | met within the same figure |
-| hold, extracted | 0 | +0.026 ns, fast corner | +0.026 ns, fast corner |
-| function | doc/interface.rst | bench 12 runs with `late` (15 cases), equivalence with the patched synthesis, gate simulation 24 of 24 | bench 11 runs, equivalence, gate simulation 22 of 22 |
+| hold, extracted | 0 | +0.030 ns, fast corner | +0.026 ns, fast corner |
+| function | doc/interface.rst | bench 12 runs (16 items), equivalence 6 of 6, gate simulation 24 of 24 | bench 12 runs with `late` (15 cases), equivalence with the patched synthesis, gate simulation 24 of 24 |
 | cycles per hit (workload) | at most 4.1 | 4.007 | 4.007 |
-| row drain | 768 / FILTER_WIDTH | 96.22 cycles (width 8) | 96.22 cycles (width 8) |
+| cycles per hit at 0.67 peaks a hit, three in each group of `FILTER_WIDTH` columns (`make rate`) | at most 4.1 | 4.057 (width 8), 4.060 (width 16) | not measured; the main line before the filter's mend (137211c) gives 4.234 (width 8) |
+| row drain | 768 / FILTER_WIDTH | 96.21 cycles (width 8); three peaks in every slot cost 0 cycles | 96.22 cycles (width 8) |
 | coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) |
 | mutants | 85% of 30, 70% of 20 | passes, three known survivors | passes, three known survivors (doc/plan.rst section 10.2) |
 | die outline | 2,491.68 x 2,725.38 um (goal `die_area_um2`) | 6,790,775 um2 | 6,790,775 um2 |
-| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,173, 16 spares in use | 42,173 |
-| metal-only change | no cell added, removed, moved or resized; at most 40 nets rerouted (doc/plan.rst section 12) | 0 cells added, removed, moved or resized; 37 nets rerouted; 0 changes on every held layer (frozen, goals) | -- |
-| utilization | 52% | 52.04% | 52.04% |
-| spare cells | every logic cell within the plan's distance of each kind (doc/plan.rst section 11) | miss: 703 spares left; six kinds in the south over 290 um (worst a nand2, 455 um) | every gate and flip-flop within 265 um (limit 290 um) |
-| global route overflow, detailed route | none, no violation | ECO route 0 violations; routing check passes | 0, 0 |
-| slew, capacitance, fanout | Liberty limits | met (electrical passes) | met |
-| insertion delay | at most 3.5 ns | 2.859 ns core, 1.593 ns I/O (slow); every clock figure within 0.001 ns of release 1.1 | 2.859 ns core, 1.593 ns I/O (slow) |
-| clock skew | 0.6 ns core, 0.8 ns I/O | 0.454 ns core, 0.179 ns I/O (slow, common path credited) | 0.454 ns core, 0.179 ns I/O (slow, common path credited) |
-| hold buffers | under 8% of cell area | 2.43% | 2.43% (1,302 delay cells) |
-| static IR drop | at most 3% | 0.47% / 0.42% | 0.47% / 0.42% |
-| power | on the workload | 88.08 mW, typical corner | 88.07 mW, typical corner |
+| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,692 | 42,173, 16 spares in use |
+| utilization | 52% | 52.74% | 52.04% |
+| spare cells | every logic cell within the plan's distance of each kind (doc/plan.rst section 11) | every logic cell within 290 um | miss: 703 spares left; six kinds in the south over 290 um (worst a nand2, 455 um) |
+| global route overflow, detailed route | none, no violation | 0, 0 | ECO route 0 violations; routing check passes |
+| slew, capacitance, fanout | Liberty limits | **miss:** six clock buffers drive 16 to 32 loads (at most 8); the flow splits them from 6a20183 on | met |
+| insertion delay | at most 3.5 ns | 3.168 ns core, 1.377 ns I/O (slow) | 2.859 ns core, 1.593 ns I/O (slow) |
+| clock skew | 0.6 ns core, 0.8 ns I/O | 0.509 ns core, 0.165 ns I/O (slow, common path credited) | 0.454 ns core, 0.179 ns I/O (slow, common path credited) |
+| hold buffers | under 8% of cell area | 2.53% (1,395 flow hold buffers, no ECO hold cells) | 2.43% (1,302 delay cells; the ECO's hold cells were not counted then) |
+| static IR drop | at most 3% | 0.49% (worst rail) | 0.47% / 0.42% |
+| power | on the workload; release 2.0's own goal at most 79.2 mW | **miss:** 87.62 mW, typical corner; idle 12.03 mW | 88.08 mW, typical corner; idle 36.74 mW |
 | current density | technology LEF limits | 0 segments over | 0 segments over |
-| scan flush | all four chains | pass, all four chains | pass, chains of 2,654, 2,653, 2,653 and 235 |
+| scan flush | all four chains | pass | pass, chains of 2,654, 2,653, 2,653 and 235 |
 | reset simulation | no control output unknown | pass on the final netlist | pass on the final netlist |
-| antennas, kit deck without diode credit | ratio at most 200 | 0 markers; `check_antennas` 0 nets | 0 markers |
+| antennas, kit deck without diode credit | ratio at most 200 | 0 markers | 0 markers; `check_antennas` 0 nets |
 | DRC with density | clean | clean, fill and seal ring in | clean, fill and seal ring in |
 | LVS | clean | 24 of 24 items | 24 of 24 items |
 
@@ -138,43 +142,45 @@ Closed:
   removed group and a flip-flop on the wrong clock. The spare table is doc/spare_table.csv
   (generated, run 13) and a hand-off view.
 
-Release 2.0 (doc/plan.rst section 13), work in progress on the main line: a new mask set with
-revision 2's function and at least 10% less workload power (at most 79.2 mW, goal `power_mw` in
-signoff/plywood.toml), with every other target held. Release 1.2 stays the signed-off release.
+Release 2.0 (doc/plan.rst section 13) is the main line: a new mask set with revision 2's function
+and at least 10% less workload power (at most 79.2 mW, goal `power_mw` in signoff/plywood.toml),
+with every other target held. It is not signed off, and release 1.2 stays the signed-off release.
+Run 18 (runs/signoff_run18.rst) is its first full pass to sign-off, and tb/pending lists what it
+leaves open.
 - Done: revision 2 is the main line. eco/revision2.patch is folded into the RTL, the reference model
   and design.json; the testbench and its cases are the locked ones (`make vectors` writes the cases
-  unchanged), with twelve runs, `late` included; tb/pending is the one list of open items. The ECO
-  flow of release 1.2 (eco/, signoff/plywood_eco.toml and the `rev2` targets) stays at commit
-  a8052f0.
+  unchanged), with twelve runs, `late` included. The revision 2 ECO (eco/ and
+  signoff/plywood_eco.toml) stays in the tree for release 1.2's build and runs only at a8052f0.
 - Done: `make power-breakdown` and `make power-idle` (workload and idle power by group, unit, clock
   branch and gate, with each SRAM's access energy as an estimate), both in `make scripts` and shown
-  failing on a cut table. On release 1.2's database (run 15) they give 88.078 mW on the workload,
-  of which the clock network 18.54, SRAMs 27.15, flip-flops 28.60, logic 7.99 and pads 5.80 mW, and
-  36.74 mW idle (doc/plan.rst section 13.1).
-- Done: the power plan (doc/plan.rst section 13) with its review rows P1 to P8
-  (doc/design_review.rst), and the RTL changes it names: 20 clock gates on each bank's pipeline, the
-  crossbar's lane fields and drain registers, the centroid unit and the sequencer's tag stages, with
-  the channel trees taking the gates inside each SRAM channel. On the RTL the locked testbench passes
-  (16 of 16, cycles per hit 4.007), coverage passes and the mutants pass their bars (28 of 30, 19 of
-  20); the centroid unit's `mass` register without reset is a new survivor (doc/plan.rst section
-  10.2).
-- Done: the baseline, run 16 (runs/power_run16.rst): the main line at 0e1e1c6, before the gates,
-  routed and measured by sign-off's power check at 88.883 mW on the workload (clock network 18.66,
-  SRAMs 27.17, flip-flops 28.48, logic 8.78, pads 5.80 mW) and 36.880 mW idle.
-- Open: the plan expects 7.5 mW of saving against the 8.9 mW needed, and names what may close the
-  gap. The first full pass with the gates (run 17, from 0633c81) placed with core setup +0.507 ns
-  (ideal clocks, placement parasitics; +0.595 ns before the gates), drew 4.860 mW less than run 16
-  on the workload at placement with no tree (`make power-place`, runs/power_run17.rst), and then
-  stopped in the tree
-  stage: the global router failed with GRT-0183 (heap underflow) on a clock net below bank 3's gate
-  during the third balancing pass, after the raw tree spread 1.857 to 3.234 ns and two passes had
-  added 460 balance buffers (142 in run 16). Most bank pipeline registers were placed outside the
-  SRAM channels, so the channel drivers took only 3 of the 16 gates whose registers lie there. A
-  second try of the tree stage, with 4 gates moved into their registers' channel (not in the main
-  line), balanced without that failure but ended at 3.097 to 3.678 ns with 451 balance buffers, over
-  the 3.5 ns insertion limit. The first full pass, the RTL freeze and the new outline are not yet
-  done. Until the first full pass
-  the locked row `*` stays in tb/pending.
+  failing on a cut table. The power plan (doc/plan.rst section 13) with review rows P1 to P8
+  (doc/design_review.rst), and its 20 clock gates on each bank's pipeline, the crossbar's lane fields
+  and drain registers, the centroid unit and the sequencer's tag stages.
+- Done: the maximum filter takes its verdict as a slot enters the judged register, so a slot with up
+  to three peaks costs the drain no cycle (doc/plan.rst section 3). The rate check (`make rate`, in
+  CI and in `make scripts`, `make check-rate-fault` for its bad inputs) measures cycles per hit at
+  0.67 peaks a hit with three peaks in every group of `FILTER_WIDTH` columns, and the drain of a row
+  with three peaks in every slot against the same row without peaks, on the chip (width 8) and on
+  `plywood_core` (width 16). Before the mend it failed (4.234 and 4.195 cycles a hit, 33 and 16
+  cycles of row cost); after it, 4.057 and 4.060, 0 and -3 cycles. The stall counters of its bench
+  show no cycle lost in the centroid unit or the record packer, and the remaining 0.057 cycles a hit
+  at width 8 are the records still queued for the output bus when the frame's last row is judged.
+- Done: the tree stage for the gated design. Gates inside an SRAM channel move to the channel's
+  mouth and stay on the root net, and gates with at least 400 registers over at least 1.2 mm are
+  cloned into slices of at most 200 (doc/plan.rst section 13.3). Run 18 balanced with 181 buffers
+  and met insertion and skew (3.168 ns and 0.509 ns core, slow corner).
+- Done: the hold-area script counts the post-route ECO's `hold_eco` delay cells with the flow's hold
+  buffers, and fails on a hold cell of neither name (`make check-hold-area-name-fault`). Run 18 has
+  1,395 flow hold buffers and no ECO hold cell, 2.53% of the cell area.
+- Open: sign-off of run 18 failed on clock fanout: the root buffers of six compact gated branches
+  drive 16 to 32 leaf buffers. Commit 6a20183 splits such loads in the tree stage; run 19 lays it
+  out.
+- Open: power. Run 18 draws 87.62 mW on the workload, 1.26 mW below run 16 (88.883 mW, the main line
+  before the gates) against the 79.2 mW goal. The gates took 4.45 mW from the flip-flops, and the
+  gated branches' own trees added 3.67 mW to the clock network; the eight bank gates are open 98.5%
+  of the workload and their branches draw 10.18 mW. Idle, the chip draws 12.03 mW against 36.88 mW.
+  The plan's other sources were not tried, no RTL freeze is declared for release 2.0, and the outline
+  stays release 1.2's.
 
 Revision 2 (doc/plan.rst section 12), release 1.2 (development run 14, closing run 15;
 runs/signoff_run14.rst, runs/signoff_run15.rst). The files and targets named here are those of
@@ -240,7 +246,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants` (the twelve
-runs of the locked testbench, `late` included), the flow through placement, `signoff run --early`
+runs of the locked testbench, `late` included), the rate check (`make rate`), the flow through placement, `signoff run --early`
 on the placed database, the floorplan check and the spare check.
 Other targets:
 
@@ -252,10 +258,11 @@ Other targets:
 | `make place` | synthesis, floorplan and placement in build/flow |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-spares` | holds the placed design's spare groups to doc/plan.rst section 11 |
-| `make signoff` | the flow to the routed database, `make eco`, `make gds`, the whole sign-off run with `--record`, the project's scripts and `make views`; about four and a half hours at eight threads; `make clean` first for a run from nothing |
+| `make signoff` | the flow to the routed database, `make eco`, `make gds`, the whole sign-off run with `--record`, the project's scripts and `make views`; about three hours at eight threads on a 15-core machine (run 18); `make clean` first for a run from nothing |
 | `make eco` | the two-round post-route ECO of the routed database into the eco variant |
 | `make gds` | seal ring and fill of a routed GDS into plywood.gds |
-| `make scripts` | reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`), the strict antenna deck, the power breakdown and the idle power on a final database |
+| `make rate` | the rate check: cycles per hit at 0.67 peaks a hit with three peaks in each group of `FILTER_WIDTH` columns, and the row drain with and without three peaks in each slot, on the chip and on `plywood_core`, from a bench of its own (tb/rate_tb.sv); `make check-rate-fault` shows it failing on bad logs, a limit it must miss and a time-out |
+| `make scripts` | the rate check, reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`), the strict antenna deck, the power breakdown and the idle power on a final database |
 | `make power-breakdown` | workload power by group, unit, clock branch and clock gate from sign-off's instance table, with an estimate of each SRAM's access energy |
 | `make power-idle` | the same breakdown for an idle chip (both clocks running, no hits), from a simulation of the final netlist |
 | `make power-place` | workload power of a placed database (`PLACE_POWER_ODB`, default the flow's 3_place.odb) with placement parasitics and ideal clocks, its breakdown, and the flip-flop clock pins on free and gated branches; `PLACE_POWER_BASELINE` compares with another run's power_place.csv. No tree is built, so its figures leave out the tree's buffers. About half an hour, most of it the Verilator build and the reading of a 2 GB dump; `make check-power-place-fault` shows it failing on a cut activity table |
