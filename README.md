@@ -7,9 +7,9 @@ sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock
 72 pads and about 42,200 standard cells as placed, 719 of them spare cells for fixes in metal (16 in
 use since revision 2), on a die of 2.49 x 2.73 mm.
 
-<img src="runs/pictures/route_run18.png" width="300" alt="routed chip, run 18"> <img src="runs/pictures/route_run13.png" width="300" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="300" alt="spare groups, run 13"> <img src="runs/pictures/branches_run15.png" width="225" alt="revision 2 wiring, run 15">
+<img src="runs/pictures/route_run19.png" width="300" alt="routed chip, run 19"> <img src="runs/pictures/route_run13.png" width="300" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="300" alt="spare groups, run 13"> <img src="runs/pictures/branches_run15.png" width="225" alt="revision 2 wiring, run 15">
 
-The first picture is the main line, release 2.0, after routing and the ECO in run 18. The others
+The first picture is the main line, release 2.0, after routing and the ECO in run 19. The others
 show the release 1.1 database (run 13) after routing and the ECO: hit FIFO
 and peak FIFO at the top, the eight accumulator banks in two columns with their channels, and the
 logic in the spine and the south; then the 43 spare groups (green) over the Metal2 routing; last,
@@ -72,19 +72,20 @@ trees met both limits with margin (runs/signoff_run13.rst, doc/design_review.rst
 
 ## Targets and measured results
 
-The table gives each target of the specification against the main line, release 2.0, in run 18
-(files of commit abfaede, runs/signoff_run18.rst), which is not signed off, and against release 1.2
+The table gives each target of the specification against the main line, release 2.0, in run 19
+(`make signoff` at commit 6a20183 from run 18's placement, runs/signoff_run19.rst), which is not
+signed off, and against release 1.2
 (revision 2), the signed-off release, in run 15 (`make signoff` in a clean clone of 0fa6b16 beside
 the locked limits, runs/signoff_run15.rst). Release 1.1's figures equal release 1.2's except where
 the release 1.1 table above says otherwise. Slack is sign-off's worst over both modes and three
 corners with extracted parasitics.
 
-| Target | Specification | Main line, release 2.0 (run 18) | Release 1.2 (run 15) |
+| Target | Specification | Main line, release 2.0 (run 19) | Release 1.2 (run 15) |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | **miss:** `SIGNOFF FAIL`, 27 checks passed; electrical (clock fanout) and goals (power) failed | `SIGNOFF PASS`, 30 passed |
-| core clock | 137 MHz (7.299 ns) | setup +0.111 ns | setup +0.062 ns |
+| sign-off | `SIGNOFF PASS` | **miss:** 28 checks passed, and goals failed on power alone, which tb/pending lists (the run read the pending list of 6a20183, so it ended `SIGNOFF FAIL`) | `SIGNOFF PASS`, 30 passed |
+| core clock | 137 MHz (7.299 ns) | setup +0.101 ns | setup +0.062 ns |
 | I/O clock | 50 MHz (20 ns) | met within the same figure | met within the same figure |
-| hold, extracted | 0 | +0.030 ns, fast corner | +0.026 ns, fast corner |
+| hold, extracted | 0 | +0.039 ns, fast corner | +0.026 ns, fast corner |
 | function | doc/interface.rst | bench 12 runs (16 items), equivalence 6 of 6, gate simulation 24 of 24 | bench 12 runs with `late` (15 cases), equivalence with the patched synthesis, gate simulation 24 of 24 |
 | cycles per hit (workload) | at most 4.1 | 4.007 | 4.007 |
 | cycles per hit at 0.67 peaks a hit, three in each group of `FILTER_WIDTH` columns (`make rate`) | at most 4.1 | 4.057 (width 8), 4.060 (width 16) | not measured; the main line before the filter's mend (137211c) gives 4.234 (width 8) |
@@ -92,16 +93,16 @@ corners with extracted parasitics.
 | coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) |
 | mutants | 85% of 30, 70% of 20 | passes, three known survivors | passes, three known survivors (doc/plan.rst section 10.2) |
 | die outline | 2,491.68 x 2,725.38 um (goal `die_area_um2`) | 6,790,775 um2 | 6,790,775 um2 |
-| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,692 | 42,173, 16 spares in use |
+| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,688 | 42,173, 16 spares in use |
 | utilization | 52% | 52.74% | 52.04% |
 | spare cells | every logic cell within the plan's distance of each kind (doc/plan.rst section 11) | every logic cell within 290 um | miss: 703 spares left; six kinds in the south over 290 um (worst a nand2, 455 um) |
 | global route overflow, detailed route | none, no violation | 0, 0 | ECO route 0 violations; routing check passes |
-| slew, capacitance, fanout | Liberty limits | **miss:** six clock buffers drive 16 to 32 loads (at most 8); the flow splits them from 6a20183 on | met |
-| insertion delay | at most 3.5 ns | 3.168 ns core, 1.377 ns I/O (slow) | 2.859 ns core, 1.593 ns I/O (slow) |
-| clock skew | 0.6 ns core, 0.8 ns I/O | 0.509 ns core, 0.165 ns I/O (slow, common path credited) | 0.454 ns core, 0.179 ns I/O (slow, common path credited) |
-| hold buffers | under 8% of cell area | 2.53% (1,395 flow hold buffers, no ECO hold cells) | 2.43% (1,302 delay cells; the ECO's hold cells were not counted then) |
-| static IR drop | at most 3% | 0.49% (worst rail) | 0.47% / 0.42% |
-| power | on the workload; release 2.0's own goal at most 79.2 mW | **miss:** 87.62 mW, typical corner; idle 12.03 mW | 88.08 mW, typical corner; idle 36.74 mW |
+| slew, capacitance, fanout | Liberty limits | met (electrical 19 of 19; run 18 missed clock fanout on six root buffers, which the tree stage now splits) | met |
+| insertion delay | at most 3.5 ns | 3.031 ns core, 1.380 ns I/O (slow) | 2.859 ns core, 1.593 ns I/O (slow) |
+| clock skew | 0.6 ns core, 0.8 ns I/O | 0.471 ns core, 0.166 ns I/O (slow, common path credited) | 0.454 ns core, 0.179 ns I/O (slow, common path credited) |
+| hold buffers | under 8% of cell area | 2.49% (1,370 flow hold buffers, no ECO hold cells) | 2.43% (1,302 delay cells; the ECO's hold cells were not counted then) |
+| static IR drop | at most 3% | 0.55% (worst rail) | 0.47% / 0.42% |
+| power | on the workload; release 2.0's own goal at most 79.2 mW | **miss:** 87.59 mW, typical corner; idle 11.96 mW | 88.08 mW, typical corner; idle 36.74 mW |
 | current density | technology LEF limits | 0 segments over | 0 segments over |
 | scan flush | all four chains | pass | pass, chains of 2,654, 2,653, 2,653 and 235 |
 | reset simulation | no control output unknown | pass on the final netlist | pass on the final netlist |
@@ -145,8 +146,8 @@ Closed:
 Release 2.0 (doc/plan.rst section 13) is the main line: a new mask set with revision 2's function
 and at least 10% less workload power (at most 79.2 mW, goal `power_mw` in signoff/plywood.toml),
 with every other target held. It is not signed off, and release 1.2 stays the signed-off release.
-Run 18 (runs/signoff_run18.rst) is its first full pass to sign-off, and tb/pending lists what it
-leaves open.
+Run 18 (runs/signoff_run18.rst) is its first full pass to sign-off and run 19
+(runs/signoff_run19.rst) the pass with the clock fanout split; tb/pending lists what they leave open.
 - Done: revision 2 is the main line. eco/revision2.patch is folded into the RTL, the reference model
   and design.json; the testbench and its cases are the locked ones (`make vectors` writes the cases
   unchanged), with twelve runs, `late` included. The revision 2 ECO (eco/ and
@@ -168,17 +169,19 @@ leaves open.
 - Done: the tree stage for the gated design. Gates inside an SRAM channel move to the channel's
   mouth and stay on the root net, and gates with at least 400 registers over at least 1.2 mm are
   cloned into slices of at most 200 (doc/plan.rst section 13.3). Run 18 balanced with 181 buffers
-  and met insertion and skew (3.168 ns and 0.509 ns core, slow corner).
+  and met insertion and skew (3.168 ns and 0.509 ns core, slow corner), and run 19 with 187 (3.031
+  ns and 0.471 ns).
 - Done: the hold-area script counts the post-route ECO's `hold_eco` delay cells with the flow's hold
-  buffers, and fails on a hold cell of neither name (`make check-hold-area-name-fault`). Run 18 has
-  1,395 flow hold buffers and no ECO hold cell, 2.53% of the cell area.
-- Open: sign-off of run 18 failed on clock fanout: the root buffers of six compact gated branches
-  drive 16 to 32 leaf buffers. Commit 6a20183 splits such loads in the tree stage; run 19 lays it
-  out.
-- Open: power. Run 18 draws 87.62 mW on the workload, 1.26 mW below run 16 (88.883 mW, the main line
+  buffers, and fails on a hold cell of neither name (`make check-hold-area-name-fault`). Run 19 has
+  1,370 flow hold buffers and no ECO hold cell, 2.49% of the cell area (run 18: 1,395 and none, 2.53%).
+- Done: run 18's sign-off failed on clock fanout, where the root buffers of six compact gated
+  branches drove 16 to 32 leaf buffers. The tree stage now splits the loads of any clock net with
+  more than eight (commit 6a20183), and in run 19 every check passed but the power goal: setup
+  +0.101 ns, hold +0.039 ns, core insertion 3.031 ns and skew 0.471 ns, DRC and LVS clean.
+- Open: power. Run 19 draws 87.59 mW on the workload (run 18: 87.62 mW), 1.3 mW below run 16 (88.883 mW, the main line
   before the gates) against the 79.2 mW goal. The gates took 4.45 mW from the flip-flops, and the
   gated branches' own trees added 3.67 mW to the clock network; the eight bank gates are open 98.5%
-  of the workload and their branches draw 10.18 mW. Idle, the chip draws 12.03 mW against 36.88 mW.
+  of the workload and their branches draw 10.18 mW. Idle, the chip draws 11.96 mW against 36.88 mW.
   The plan's other sources were not tried, no RTL freeze is declared for release 2.0, and the outline
   stays release 1.2's.
 
