@@ -30,8 +30,17 @@ database reports the goal as open:
 
    fail power_mw: 87.588 (at most 79.2) [open: release 2.0's own goal of at most 79.2 mW ...]
 
-The sign-off run was repeated on the same database beside the narrowed list, without
-``--record``; its verdict is given in section 3.
+The whole sign-off run was then repeated on the same database beside the narrowed list (pending
+list of f42c8b5 and later, without ``--record``, so ``record`` compared the figures with run 19's
+runs/signoff.csv):
+
+.. code-block:: text
+
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail power_mw: 87.588 (at most 79.2) [open: release 2.0's own goal ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN plywood (not signed off): 29 passed; open: goals;
+     not applicable: frozen, rebuilt, levels, faults
 
 1 Results
 =========
@@ -95,7 +104,5 @@ record, section 3.
 ====================
 
 - ``goals`` fails on power (87.588 mW against 79.2 mW). It is listed in tb/pending.
-- The repeated sign-off run beside the narrowed pending list: see the README, which gives its verdict
-  once it has ended.
 - Sign-off reads the SRAMs, pads and bond pads as black boxes in DRC and LVS.
 - Power rests on activity without cell delays, so glitch power is left out.

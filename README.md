@@ -82,7 +82,7 @@ corners with extracted parasitics.
 
 | Target | Specification | Main line, release 2.0 (run 19) | Release 1.2 (run 15) |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | **miss:** 28 checks passed, and goals failed on power alone, which tb/pending lists (the run read the pending list of 6a20183, so it ended `SIGNOFF FAIL`) | `SIGNOFF PASS`, 30 passed |
+| sign-off | `SIGNOFF PASS` | **miss:** `SIGNOFF OPEN`, 29 passed, goals open on power alone (listed in tb/pending); `record` 19 of 19 | `SIGNOFF PASS`, 30 passed |
 | core clock | 137 MHz (7.299 ns) | setup +0.101 ns | setup +0.062 ns |
 | I/O clock | 50 MHz (20 ns) | met within the same figure | met within the same figure |
 | hold, extracted | 0 | +0.039 ns, fast corner | +0.026 ns, fast corner |
@@ -176,7 +176,8 @@ Run 18 (runs/signoff_run18.rst) is its first full pass to sign-off and run 19
   1,370 flow hold buffers and no ECO hold cell, 2.49% of the cell area (run 18: 1,395 and none, 2.53%).
 - Done: run 18's sign-off failed on clock fanout, where the root buffers of six compact gated
   branches drove 16 to 32 leaf buffers. The tree stage now splits the loads of any clock net with
-  more than eight (commit 6a20183), and in run 19 every check passed but the power goal: setup
+  more than eight (commit 6a20183), and in run 19 every check passed but the power goal
+  (`SIGNOFF OPEN plywood (not signed off): 29 passed; open: goals`): setup
   +0.101 ns, hold +0.039 ns, core insertion 3.031 ns and skew 0.471 ns, DRC and LVS clean.
 - Open: power. Run 19 draws 87.59 mW on the workload (run 18: 87.62 mW), 1.3 mW below run 16 (88.883 mW, the main line
   before the gates) against the 79.2 mW goal. The gates took 4.45 mW from the flip-flops, and the
