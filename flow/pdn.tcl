@@ -30,8 +30,12 @@ define_pdn_grid -name core -voltage_domains CORE
 # With -connect_to_pads, pdngen taps the ring into the core supply bus of every
 # east and west pad, since it cannot pick pads. It makes no taps on the north
 # and south rows, and pdn_pad_taps.tcl adds those at the core supply pads.
+# The ring's north and south sides are TopMetal2 lines 10 um wide that run the
+# core's width side by side, so the kit's rule TM2.bR applies to the gap
+# between them: at least 5.0 um beside a TopMetal2 line wider than 5.0 um over
+# a parallel run of more than 50 um. The same gap holds on the TopMetal1 sides.
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} \
-  -widths 10.0 -spacings 3.0 -core_offsets 5.0 \
+  -widths 10.0 -spacings 5.0 -core_offsets 5.0 \
   -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
