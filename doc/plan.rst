@@ -353,7 +353,9 @@ delay cells on the pins that flip-flops drive directly.
 Standard-cell rails run on Metal1. Metal5 carries horizontal straps over the SRAMs, where they cross
 the macros' Metal4 supply pins, and is left to signals over logic, because straps there block the
 rails' via stacks to TopMetal1. TopMetal1 carries vertical straps and TopMetal2 horizontal straps,
-with a core ring on both. The core is fed from the five core pairs on the north and south sides. The chip is estimated at 150 mW, 125 mA at 1.2 V, so the static drop budget of
+with a core ring on both: each supply's ring line is 10 um wide and the two stand 5.0 um apart, the
+kit's recommended space beside a TopMetal2 line wider than 5.0 um over a parallel run above 50 um
+(rule TM2.bR), since the north and south sides run side by side over the core's width. The core is fed from the five core pairs on the north and south sides. The chip is estimated at 150 mW, 125 mA at 1.2 V, so the static drop budget of
 3% is 36 mV on each rail.
 
 The paths that set the design are given below for the slow corner with 5% OCV.
@@ -437,8 +439,10 @@ commit that adds the slice (59aa6fd); run 9 is the first run with it.
 Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and ``shift`` at the
 slow, typical and fast corners. The chip is one level, so flat timing across a hierarchy does not
 apply. The project's own scripts measure insertion and skew, utilization, hold-buffer area, the scan
-flush, the four-state reset simulation, current density and the antennas under the kit's deck
-without its diode credit. ``make signoff`` builds the routed database, repairs it in the two ECO
+flush, the four-state reset simulation, current density, the antennas under the kit's deck
+without its diode credit, and the kit's recommended rules TM2.bR, MIM.gR and npn13G2.bR, which the
+sign-off run does not report (``make drc-recommended``; the deck's TM2.bR check runs with its
+shielding off, since as shipped it finds no two wide lines too close). ``make signoff`` builds the routed database, repairs it in the two ECO
 rounds, adds seal ring and fill, runs the whole sign-off with ``--record``, then the scripts, and
 builds the hand-off views. Its first full pass is run 9, and the release run is run 10 (PLYWOOD-BDD
 Runs).

@@ -27,7 +27,7 @@ SPARES_ARGS     ?=
 # Each target fails when its figure misses the target or the script cannot
 # run. RESET_NETLIST empty simulates the RTL of design.json.
 
-scripts: rate reset-sim clock-report hold-area utilization current-density scan-flush spares antenna-strict power-breakdown power-idle
+scripts: rate reset-sim clock-report hold-area utilization current-density scan-flush spares antenna-strict drc-recommended power-breakdown power-idle
 
 reset-sim:
 	$(PYTHON) scripts/reset_sim.py --build $(SCRIPTS_BUILD)/reset_sim \
@@ -73,7 +73,8 @@ endef
 
 scripts-faults: check-reset-sim-fault check-clock-report-fault check-hold-area-fault \
                 check-hold-area-name-fault check-utilization-fault check-scan-flush-fault check-spares-fault \
-                check-power-breakdown-fault check-power-idle-fault check-rate-fault
+                check-power-breakdown-fault check-power-idle-fault check-rate-fault \
+                check-drc-recommended-fault
 
 # The status register loses its reset in a copy of the synthesized netlist
 $(SCRIPTS_BUILD)/fault/reset_lost.v: $(SCRIPTS_RESULTS)/1_2_yosys.v
@@ -169,6 +170,34 @@ antenna-strict:
 	  [print(f"{name:<20} {count}") for name, count in found]; \
 	  verdict = "FAIL" if found else "PASS"; print(f"antenna-strict: {verdict}, {r.num_items()} markers"); \
 	  sys.exit(1 if found else 0)' $(ANTENNA_BUILD)/antenna.lyrdb
+
+# ----------------------------------------------------------------------------
+# Recommended layout rules
+# ----------------------------------------------------------------------------
+# The kit's deck, from a run-time copy in which TM2.bR's separation check is
+# transparent (see the script), over the tables that hold the recommended
+# rules TM2.bR, MIM.gR and npn13G2.bR, on the finished GDS. Any marker fails.
+# It takes about two minutes on this chip.
+DRC_REC_GDS   ?= $(SCRIPTS_RESULTS)/plywood.gds
+DRC_REC_BUILD := $(SCRIPTS_BUILD)/drc_recommended
+
+.PHONY: drc-recommended check-drc-recommended-fault
+drc-recommended:
+	$(GDS_PYTHON) scripts/drc_recommended.py --gds $(DRC_REC_GDS) --topcell plywood \
+	  --build $(DRC_REC_BUILD) --threads $(NUM_CORES)
+
+# Two TopMetal2 lines 10 um wide and 200 um long, 3 um apart
+$(SCRIPTS_BUILD)/fault/tm2_close.gds:
+	@mkdir -p $(dir $@)
+	$(GDS_PYTHON) -c 'import sys, klayout.db as db; \
+	  layout = db.Layout(); layout.dbu = 0.001; top = layout.create_cell("plywood"); \
+	  layer = layout.layer(134, 0); \
+	  top.shapes(layer).insert(db.Box(0, 0, 200000, 10000)); \
+	  top.shapes(layer).insert(db.Box(0, 13000, 200000, 23000)); \
+	  layout.write(sys.argv[1])' $@
+
+check-drc-recommended-fault: $(SCRIPTS_BUILD)/fault/tm2_close.gds
+	$(call expect_failure,$(GDS_PYTHON) scripts/drc_recommended.py --gds $< --topcell plywood --build $(SCRIPTS_BUILD)/fault/drc_recommended,$(SCRIPTS_BUILD)/fault/drc_recommended.log,TM2.bR         2 marker(s))
 
 # ----------------------------------------------------------------------------
 # Power by group, unit and clock branch
