@@ -24,8 +24,9 @@ include flow/views.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The function checks run first and the flow after them, so that neither slows
-# the other's timed runs; each signoff run gets its own output folder.
-ci: ci-function rate ci-place
+# the other's timed runs; each signoff run gets its own output folder. The
+# recommended-rule check is shown failing on its bad input, which needs no build.
+ci: ci-function rate check-drc-recommended-fault ci-place
 
 ci-function:
 	signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-function

@@ -440,9 +440,10 @@ Sign-off is the ``signoff`` command at level ``plywood`` in modes ``func`` and `
 slow, typical and fast corners. The chip is one level, so flat timing across a hierarchy does not
 apply. The project's own scripts measure insertion and skew, utilization, hold-buffer area, the scan
 flush, the four-state reset simulation, current density, the antennas under the kit's deck
-without its diode credit, and the kit's recommended rules TM2.bR, MIM.gR and npn13G2.bR, which the
-sign-off run does not report (``make drc-recommended``; the deck's TM2.bR check runs with its
-shielding off, since as shipped it finds no two wide lines too close). ``make signoff`` builds the routed database, repairs it in the two ECO
+without its diode credit, and the kit's recommended rules TM2.bR, MIM.gR and npn13G2.bR on the finished GDS (``make
+drc-recommended``). Its TM2.bR check runs with the deck's shielding off: as shipped, the deck finds
+no two wide lines too close, and the sign-off run reported no marker on a core ring that broke the
+rule. ``make signoff`` builds the routed database, repairs it in the two ECO
 rounds, adds seal ring and fill, runs the whole sign-off with ``--record``, then the scripts, and
 builds the hand-off views. Its first full pass is run 9, and the release run is run 10 (PLYWOOD-BDD
 Runs).
