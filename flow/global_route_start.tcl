@@ -16,3 +16,14 @@ source $flow_dir/sram_diodes.tcl
 # The ECO's incremental routes keep the settings of pre_global_route.tcl.
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
+
+# ORFS runs pin_access ahead of global routing, and the global router then
+# keeps the detailed router's pin access up to date through every later edit.
+# In OpenROAD 26Q2 that update stops hold repair at this stage with DRT-9419
+# (an instance not found in the router's own instance set) after the repair's
+# legalisation moves cells. The global router works from the cells' pin shapes
+# without it, and detailed routing computes its own pin access.
+rename pin_access ::plywood_pin_access_unused
+proc pin_access {args} {
+  utl::info FLW 977 "pin_access left out ahead of global routing"
+}
