@@ -28,8 +28,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # The first round starts from the routed database of the flow. The second
-# repairs only setup and hold on the first round's database, with its
-# extraction.
+# repairs setup, hold and the SRAM pins over their target on the first round's
+# database, with its extraction.
 if {$eco_round == 1} {
   set start_odb  $base_dir/6_final.odb
   set start_spef $base_dir/6_final.spef
@@ -86,7 +86,7 @@ report_figures before
 # Routing the first round's changes moves its clock nets again. On run 10's
 # database a rerouted leaf net made a launch clock 0.037 ns earlier, and
 # fast-corner hold ended 0.020 ns short. The second round runs only when
-# setup or hold misses at either corner.
+# setup or hold misses at either corner, or an SRAM pin is over its target.
 proc worst_slack {type} {
   set worst 1.0
   foreach corner {slow fast} {
@@ -94,8 +94,88 @@ proc worst_slack {type} {
   }
   return $worst
 }
-if {$eco_round != 1 && [worst_slack max] >= 0 && [worst_slack min] >= 0} {
-  utl::info FLW 972 "Setup and hold met at both corners, the first round's database stands"
+# SRAM pins
+# The SRAM inputs allow 0.595 ns of slew and its outputs 64 fF of load, both
+# at the slow corner, and the long wires of the bank band exceed them. An
+# input slower than 0.5 ns gets a buffer at its pin, and an output loaded
+# with more than 56 fF a buffer at its pin that drives the net, so that both
+# keep margin once the new wires are routed and extracted. The first round's
+# routing can still push an unbuffered pin over the target (run 20: an input
+# of the peak FIFO at 0.596 ns after the round, 0.4 ps over its limit), so the
+# second round runs when a pin is over and buffers it the same way.
+set sram_slew_target 0.50
+set sram_load_target 56e-15
+set sram_buffer_cell sg13g2_buf_4
+
+# SRAM pins over their target, each as {iterm kind}, in instance and pin order
+proc sram_pins_over {} {
+  global sram_slew_target sram_load_target
+  set block [ord::get_db_block]
+  set slow_scene [sta::find_scene slow]
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[$iterm isInputSignal 0] && [get_property $pin slew_max] > $sram_slew_target} {
+        lappend over [list $iterm input]
+      } elseif {[$iterm isOutputSignal 0]
+                && [[get_nets -of_objects $pin] capacitance $slow_scene max] > $sram_load_target} {
+        lappend over [list $iterm output]
+      }
+    }
+  }
+  return $over
+}
+
+# A buffer at each SRAM pin over its target. Each pin is judged in its turn,
+# after the buffers at the pins before it.
+proc buffer_sram_pins {} {
+  global sram_slew_target sram_load_target sram_buffer_cell
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set slow_scene [sta::find_scene slow]
+  set sram_inputs  0
+  set sram_outputs 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set location [lmap value [lrange [$iterm getAvgXY] 1 2] {expr {$value / double($dbu)}}]
+      if {[$iterm isInputSignal 0] && [get_property $pin slew_max] > $sram_slew_target} {
+        insert_buffer -buffer_cell $sram_buffer_cell -load_pins $pin -location $location \
+          -buffer_name sram_input -net_name sram_input_net
+        incr sram_inputs
+      } elseif {[$iterm isOutputSignal 0]
+                && [[get_nets -of_objects $pin] capacitance $slow_scene max] > $sram_load_target} {
+        insert_buffer -buffer_cell $sram_buffer_cell -net [get_nets -of_objects $pin] -location $location \
+          -buffer_name sram_output -net_name sram_output_net
+        incr sram_outputs
+      }
+    }
+  }
+  utl::info FLW 968 "Buffers at $sram_inputs SRAM inputs and $sram_outputs SRAM outputs"
+}
+
+set sram_over 0
+if {$eco_round != 1} {
+  set sram_over [llength [sram_pins_over]]
+  utl::info FLW 978 "$sram_over SRAM pins over their slew or load target"
+}
+if {$eco_round != 1 && [worst_slack max] >= 0 && [worst_slack min] >= 0 && $sram_over == 0} {
+  utl::info FLW 972 "Setup, hold and the SRAM pins met at both corners, the first round's database stands"
   exit
 }
 report_check_types -max_slew -max_capacitance -violators
@@ -148,42 +228,10 @@ if {$eco_round == 1} {
   }
   step_done "clock balance"
 
-  # SRAM pins
-  # The SRAM inputs allow 0.595 ns of slew and its outputs 64 fF of load, both
-  # at the slow corner, and the long wires of the bank band exceed them. An
-  # input slower than 0.5 ns gets a buffer at its pin, and an output loaded
-  # with more than 56 fF a buffer at its pin that drives the net, so that both
-  # keep margin once the new wires are routed and extracted.
-  set sram_slew_target 0.50
-  set sram_load_target 56e-15
-  set sram_buffer_cell sg13g2_buf_4
-  set slow_scene [sta::find_scene slow]
-  set sram_inputs  0
-  set sram_outputs 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      set location [lmap value [lrange [$iterm getAvgXY] 1 2] {expr {$value / double($dbu)}}]
-      if {[$iterm isInputSignal 0] && [get_property $pin slew_max] > $sram_slew_target} {
-        insert_buffer -buffer_cell $sram_buffer_cell -load_pins $pin -location $location \
-          -buffer_name sram_input -net_name sram_input_net
-        incr sram_inputs
-      } elseif {[$iterm isOutputSignal 0]
-                && [[get_nets -of_objects $pin] capacitance $slow_scene max] > $sram_load_target} {
-        insert_buffer -buffer_cell $sram_buffer_cell -net [get_nets -of_objects $pin] -location $location \
-          -buffer_name sram_output -net_name sram_output_net
-        incr sram_outputs
-      }
-    }
-  }
-  utl::info FLW 968 "Buffers at $sram_inputs SRAM inputs and $sram_outputs SRAM outputs"
+  buffer_sram_pins
+  step_done "SRAM buffers"
+} elseif {$sram_over > 0} {
+  buffer_sram_pins
   step_done "SRAM buffers"
 }
 
