@@ -6,7 +6,8 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 operation, limits and mode changes, and budgets. A second review of the plan added R12 to R14, and
 R15 was found during implementation. C1 came from a review of the constraints after run 9, and S1 to
 S5 from a review of the spare-cell plan for release 1.1 (PLYWOOD-BDD Design Plan, section 11); S6
-was found on the first closing run of release 1.1 (run 12 of the run table). E1 to E4 came from a
+was found on the first closing run of release 1.1 (run 12 of the run table), and S7 by the kit's
+recommended rules on the GDS of release 2.0 at commit 739717b. E1 to E4 came from a
 review of the plan for revision 2, the metal-only change on release 1.1 (PLYWOOD-BDD Design Plan,
 section 12). P1 to P8 came from a review of the power plan for release 2.0 (PLYWOOD-BDD Design Plan,
 section 13). Each finding is listed below with its failing case, its severity, the fix or the reason
@@ -108,6 +109,15 @@ bank models are described in PLYWOOD-BDD Bank Models.
           rest; balancing lifts every other branch to them,             clock copies take a nearby leaf that a route        the fast corner; raw tree spread 1.927 to
           and core insertion (3.564 ns) and skew (0.685 ns)             reaches without crossing a macro (PLYWOOD-BDD       2.763 ns, 156 balance buffers
           miss their limits (run 12).                                   Design Plan, section 8).
+   S7     The core ring's VDD and VSS lines stand 3.0 um      serious   The ring's lines stand 5.0 um apart (PLYWOOD-BDD    make drc-recommended: 4 edge pairs on the
+          apart. On the north and south sides they are                  Design Plan, section 9). The project's              grid built with the ring 3.0 um apart,
+          TopMetal2 lines 10 um wide side by side over the              recommended-rule check runs the kit's deck with     none at 5.0 um, and 0 markers on run 20's
+          core's width, so they break the kit's recommended             the TM2.bR separation transparent on the finished   finished GDS; make check-drc-recommended-
+          rule TM2.bR (5.0 um beside a line wider than 5.0              GDS.                                                fault
+          um over a parallel run above 50 um), 2 markers on
+          commit 739717b. The kit's deck as shipped shields
+          each wide line's edge by its own copy and reports
+          none, so sign-off passed.
    E1     A read of REVISION or STATUS reaches the payload    serious   The ECO moves the D pins of the first payload       sign-off's equiv against the patched
           register through existing gates, so an ECO that               register's bits 2:0 onto spare outputs (a mux, an   synthesis, the revision 2 bench
           moves only spare pins still reads 0x01 and never              XNOR and an AND) and lists each moved pin; the      (``+test=late``) on the ECO netlist in

@@ -7,9 +7,9 @@ sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock
 72 pads and about 42,200 standard cells as placed, 719 of them spare cells for fixes in metal (16 in
 use since revision 2), on a die of 2.49 x 2.73 mm.
 
-<img src="runs/pictures/route_run19.png" width="300" alt="routed chip, run 19"> <img src="runs/pictures/route_run13.png" width="300" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="300" alt="spare groups, run 13"> <img src="runs/pictures/branches_run15.png" width="225" alt="revision 2 wiring, run 15">
+<img src="runs/pictures/route_run20.png" width="300" alt="routed chip, run 20"> <img src="runs/pictures/route_run13.png" width="300" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="300" alt="spare groups, run 13"> <img src="runs/pictures/branches_run15.png" width="225" alt="revision 2 wiring, run 15">
 
-The first picture is the main line, release 2.0, after routing and the ECO in run 19. The others
+The first picture is the main line, release 2.0, after routing and the ECO in run 20. The others
 show the release 1.1 database (run 13) after routing and the ECO: hit FIFO
 and peak FIFO at the top, the eight accumulator banks in two columns with their channels, and the
 logic in the spine and the south; then the 43 spare groups (green) over the Metal2 routing; last,
@@ -72,20 +72,21 @@ trees met both limits with margin (runs/signoff_run13.rst, doc/design_review.rst
 
 ## Targets and measured results
 
-The table gives each target of the specification against the main line, release 2.0, in run 19
-(`make signoff` at commit 6a20183 from run 18's placement, runs/signoff_run19.rst), which is not
+The table gives each target of the specification against the main line, release 2.0, in run 20
+(`make signoff` at commit 5bd1a60 on a machine with no earlier build, in three steps,
+runs/signoff_run20.rst), which is not
 signed off, and against release 1.2
 (revision 2), the signed-off release, in run 15 (`make signoff` in a clean clone of 0fa6b16 beside
 the locked limits, runs/signoff_run15.rst). Release 1.1's figures equal release 1.2's except where
 the release 1.1 table above says otherwise. Slack is sign-off's worst over both modes and three
 corners with extracted parasitics.
 
-| Target | Specification | Main line, release 2.0 (run 19) | Release 1.2 (run 15) |
+| Target | Specification | Main line, release 2.0 (run 20) | Release 1.2 (run 15) |
 |---|---|---|---|
-| sign-off | `SIGNOFF PASS` | **miss:** `SIGNOFF OPEN`, 29 passed, goals open on power alone (listed in tb/pending); `record` 19 of 19 | `SIGNOFF PASS`, 30 passed |
-| core clock | 137 MHz (7.299 ns) | setup +0.101 ns | setup +0.062 ns |
+| sign-off | `SIGNOFF PASS` | **miss:** `SIGNOFF OPEN`, 28 passed, goals open on power alone (listed in tb/pending); the run wrote the record (`--record`) | `SIGNOFF PASS`, 30 passed |
+| core clock | 137 MHz (7.299 ns) | setup +0.121 ns | setup +0.062 ns |
 | I/O clock | 50 MHz (20 ns) | met within the same figure | met within the same figure |
-| hold, extracted | 0 | +0.039 ns, fast corner | +0.026 ns, fast corner |
+| hold, extracted | 0 | +0.036 ns, fast corner | +0.026 ns, fast corner |
 | function | doc/interface.rst | bench 12 runs (16 items), equivalence 6 of 6, gate simulation 24 of 24 | bench 12 runs with `late` (15 cases), equivalence with the patched synthesis, gate simulation 24 of 24 |
 | cycles per hit (workload) | at most 4.1 | 4.007 | 4.007 |
 | cycles per hit at 0.67 peaks a hit, three in each group of `FILTER_WIDTH` columns (`make rate`) | at most 4.1 | 4.057 (width 8), 4.060 (width 16) | not measured; the main line before the filter's mend (137211c) gives 4.234 (width 8) |
@@ -93,21 +94,22 @@ corners with extracted parasitics.
 | coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) |
 | mutants | 85% of 30, 70% of 20 | passes, three known survivors | passes, three known survivors (doc/plan.rst section 10.2) |
 | die outline | 2,491.68 x 2,725.38 um (goal `die_area_um2`) | 6,790,775 um2 | 6,790,775 um2 |
-| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,688 | 42,173, 16 spares in use |
-| utilization | 52% | 52.74% | 52.04% |
+| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,662 | 42,173, 16 spares in use |
+| utilization | 52% | 52.73% | 52.04% |
 | spare cells | every logic cell within the plan's distance of each kind (doc/plan.rst section 11) | every logic cell within 290 um | miss: 703 spares left; six kinds in the south over 290 um (worst a nand2, 455 um) |
 | global route overflow, detailed route | none, no violation | 0, 0 | ECO route 0 violations; routing check passes |
-| slew, capacitance, fanout | Liberty limits | met (electrical 19 of 19; run 18 missed clock fanout on six root buffers, which the tree stage now splits) | met |
-| insertion delay | at most 3.5 ns | 3.031 ns core, 1.380 ns I/O (slow) | 2.859 ns core, 1.593 ns I/O (slow) |
-| clock skew | 0.6 ns core, 0.8 ns I/O | 0.471 ns core, 0.166 ns I/O (slow, common path credited) | 0.454 ns core, 0.179 ns I/O (slow, common path credited) |
-| hold buffers | under 8% of cell area | 2.49% (1,370 flow hold buffers, no ECO hold cells) | 2.43% (1,302 delay cells; the ECO's hold cells were not counted then) |
-| static IR drop | at most 3% | 0.55% (worst rail) | 0.47% / 0.42% |
-| power | on the workload; release 2.0's own goal at most 79.2 mW | **miss:** 87.59 mW, typical corner; idle 11.96 mW | 88.08 mW, typical corner; idle 36.74 mW |
+| slew, capacitance, fanout | Liberty limits | met (electrical 19 of 19; run 20's first sign-off missed one SRAM input's slew by 0.6 ps, which the ECO's second round now buffers) | met |
+| insertion delay | at most 3.5 ns | 3.141 ns core, 1.386 ns I/O (slow) | 2.859 ns core, 1.593 ns I/O (slow) |
+| clock skew | 0.6 ns core, 0.8 ns I/O | 0.510 ns core, 0.172 ns I/O (slow, common path credited) | 0.454 ns core, 0.179 ns I/O (slow, common path credited) |
+| hold buffers | under 8% of cell area | 2.45% (1,347 flow hold buffers, no ECO hold cells) | 2.43% (1,302 delay cells; the ECO's hold cells were not counted then) |
+| static IR drop | at most 3% | 0.61% (worst rail) | 0.47% / 0.42% |
+| power | on the workload; release 2.0's own goal at most 79.2 mW | **miss:** 87.53 mW, typical corner; idle 12.03 mW | 88.08 mW, typical corner; idle 36.74 mW |
 | current density | technology LEF limits | 0 segments over | 0 segments over |
 | scan flush | all four chains | pass | pass, chains of 2,654, 2,653, 2,653 and 235 |
 | reset simulation | no control output unknown | pass on the final netlist | pass on the final netlist |
-| antennas, kit deck without diode credit | ratio at most 200 | 0 markers | 0 markers; `check_antennas` 0 nets |
+| antennas, kit deck without diode credit | ratio at most 200 | **miss:** 24 markers, the gates of three cells at ratios 200.06 to 200.62 (`make antenna-strict`, run 20) | 0 markers; `check_antennas` 0 nets |
 | DRC with density | clean | clean, fill and seal ring in | clean, fill and seal ring in |
+| kit's recommended rules TM2.bR, MIM.gR, npn13G2.bR (`make drc-recommended`) | no marker | 0 markers | **miss:** TM2.bR (`plywood:drc:rule/TM2.bR`): the same core ring, its lines 3.0 um apart, gave 2 markers on the main line at 739717b; this check was not run on release 1.2's GDS |
 | LVS | clean | 24 of 24 items | 24 of 24 items |
 
 ## Status
@@ -146,8 +148,9 @@ Closed:
 Release 2.0 (doc/plan.rst section 13) is the main line: a new mask set with revision 2's function
 and at least 10% less workload power (at most 79.2 mW, goal `power_mw` in signoff/plywood.toml),
 with every other target held. It is not signed off, and release 1.2 stays the signed-off release.
-Run 18 (runs/signoff_run18.rst) is its first full pass to sign-off and run 19
-(runs/signoff_run19.rst) the pass with the clock fanout split; tb/pending lists what they leave open.
+Run 18 (runs/signoff_run18.rst) is its first full pass to sign-off, run 19
+(runs/signoff_run19.rst) the pass with the clock fanout split, and run 20 (runs/signoff_run20.rst)
+the pass with the core ring's supplies 5.0 um apart; tb/pending lists what they leave open.
 - Done: revision 2 is the main line. eco/revision2.patch is folded into the RTL, the reference model
   and design.json; the testbench and its cases are the locked ones (`make vectors` writes the cases
   unchanged), with twelve runs, `late` included. The revision 2 ECO (eco/ and
@@ -179,10 +182,41 @@ Run 18 (runs/signoff_run18.rst) is its first full pass to sign-off and run 19
   more than eight (commit 6a20183), and in run 19 every check passed but the power goal
   (`SIGNOFF OPEN plywood (not signed off): 29 passed; open: goals`): setup
   +0.101 ns, hold +0.039 ns, core insertion 3.031 ns and skew 0.471 ns, DRC and LVS clean.
-- Open: power. Run 19 draws 87.59 mW on the workload (run 18: 87.62 mW), 1.3 mW below run 16 (88.883 mW, the main line
-  before the gates) against the 79.2 mW goal. The gates took 4.45 mW from the flip-flops, and the
+- Done: the core ring's VDD and VSS lines stand 5.0 um apart (commit 4467daa). At 3.0 um, the
+  ring's north and south sides, TopMetal2 lines 10 um wide side by side over the core's width, broke
+  the kit's recommended rule TM2.bR (at least 5.0 um beside a TopMetal2 line wider than 5.0 um over a
+  parallel run above 50 um): `plywood:drc:rule/TM2.bR`, 2 markers on 739717b, at (1245.84, 346.38)
+  and (1245.84, 2379.00) um. The sign-off run did not report them. As shipped, the kit's deck checks
+  the lines against a derived layer of their wide parts, which repeats their own edges, and each
+  such copy shields the facing edge, so the deck finds no two wide lines too close. `make
+  drc-recommended` runs the kit's deck from a run-time copy in which that check is transparent, over
+  the tables of the recommended rules TM2.bR, MIM.gR and npn13G2.bR, on the finished GDS, and fails
+  on any marker; it is in `make scripts`, and `make check-drc-recommended-fault` (in CI) shows it
+  failing on two 10 um lines 3 um apart. On the power grid's TopMetal2 built with the ring 3.0 um
+  apart it marks both gaps (4 edge pairs, each gap counted from both sides), and with 5.0 um none.
+  Run 20, with the ring 5.0 um apart, gives 0 markers on its finished GDS, and every sign-off
+  check passes but the power goal (`SIGNOFF OPEN plywood (not signed off): 28 passed; open:
+  goals`): setup +0.121 ns, hold +0.036 ns, core insertion 3.141 ns and skew 0.510 ns (slow), DRC
+  and LVS clean.
+- Done: global routing runs without `pin_access` (commit b2e7024). With it, OpenROAD 26Q2 stopped
+  the stage's hold repair on run 20's tree with DRT-9419 (an instance not found in the detailed
+  router's instance set), three times alike; the detailed router computes its own pin access.
+- Done: the post-route ECO's second round also runs when an SRAM pin is over its slew or load
+  target after the first round's routing, and buffers it (commit 5bd1a60). Run 20's first sign-off
+  read 0.5958 ns at the peak FIFO's `A_DIN[11]` against 0.5952 ns; the second round buffered 4 SRAM
+  inputs and 1 output, and electrical passes 19 of 19.
+- Open: the strict antenna deck (`make antenna-strict`) fails on run 20 with 24 markers: the
+  input gates of three cells, each reported on Metal4, Metal5, TopMetal1 and TopMetal2, at antenna
+  ratios of 200.06, 200.28 and 200.62 against 200 (the flip-flops
+  `u_core.u_accumulator.u_crossbar.drain_pixels[58]` and
+  `u_core.u_peak_path.u_filter.judged_line[285]` and the gate `_44014_` of the filter's line
+  assembly). Sign-off's antenna check and the kit's deck pass them. Run 19 had none; the run does not
+  tell whether the ECO's second round or the new routing of the whole chip made them, and they were
+  not repaired.
+- Open: power. Run 20 draws 87.53 mW on the workload (run 19: 87.59 mW, run 18: 87.62 mW), 1.35 mW
+  below run 16 (88.883 mW, the main line before the gates) against the 79.2 mW goal. The gates took 4.45 mW from the flip-flops, and the
   gated branches' own trees added 3.67 mW to the clock network; the eight bank gates are open 98.5%
-  of the workload and their branches draw 10.18 mW. Idle, the chip draws 11.96 mW against 36.88 mW.
+  of the workload and their branches draw 10.18 mW. Idle, the chip draws 12.03 mW (run 20; 11.96 mW in run 19) against 36.88 mW.
   The plan's other sources were not tried, no RTL freeze is declared for release 2.0, and the outline
   stays release 1.2's.
 
@@ -214,6 +248,10 @@ Open:
   region lie farther than 290 um from some logic cell (the worst, a nand2, 455 um; runs 14 and 15),
   listed in tb/pending as a row of release 1.2. `make signoff` at a8052f0 exits with status 1 on it, after both sign-off runs have
   passed.
+- Releases 1.0 to 1.2 break the kit's recommended rule TM2.bR on the core ring
+  (`plywood:drc:rule/TM2.bR`, 2 markers): their power grid puts the ring's VDD and VSS lines 3.0 um
+  apart, where 5.0 um are needed on the north and south sides. Their sign-off runs did not report it
+  (release 2.0 above says why). Those releases are frozen, and the main line mends it.
 - The GDS stage's segmentation fault of run 13 has its cause: `flow/finish_gds.py` hands its fill
   check a Region that Python frees before the tiling processor reads it, so some runs crash and the
   others read no drawn shapes at all. Release 1.1's fill check therefore never checked fill against
@@ -250,7 +288,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants` (the twelve
-runs of the locked testbench, `late` included), the rate check (`make rate`), the flow through placement, `signoff run --early`
+runs of the locked testbench, `late` included), the rate check (`make rate`), the recommended-rule
+check on its bad input (`make check-drc-recommended-fault`), the flow through placement, `signoff run --early`
 on the placed database, the floorplan check and the spare check.
 Other targets:
 
@@ -266,7 +305,7 @@ Other targets:
 | `make eco` | the two-round post-route ECO of the routed database into the eco variant |
 | `make gds` | seal ring and fill of a routed GDS into plywood.gds |
 | `make rate` | the rate check: cycles per hit at 0.67 peaks a hit with three peaks in each group of `FILTER_WIDTH` columns, and the row drain with and without three peaks in each slot, on the chip and on `plywood_core`, from a bench of its own (tb/rate_tb.sv); `make check-rate-fault` shows it failing on bad logs, a limit it must miss and a time-out |
-| `make scripts` | the rate check, reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`), the strict antenna deck, the power breakdown and the idle power on a final database |
+| `make scripts` | the rate check, reset simulation, clock report, hold-buffer area, utilization, current density, scan flush, spare check (`make spares`), the strict antenna deck, the recommended-rule check (`make drc-recommended`), the power breakdown and the idle power on a final database |
 | `make power-breakdown` | workload power by group, unit, clock branch and clock gate from sign-off's instance table, with an estimate of each SRAM's access energy |
 | `make power-idle` | the same breakdown for an idle chip (both clocks running, no hits), from a simulation of the final netlist |
 | `make power-place` | workload power of a placed database (`PLACE_POWER_ODB`, default the flow's 3_place.odb) with placement parasitics and ideal clocks, its breakdown, and the flip-flop clock pins on free and gated branches; `PLACE_POWER_BASELINE` compares with another run's power_place.csv. No tree is built, so its figures leave out the tree's buffers. About half an hour, most of it the Verilator build and the reading of a 2 GB dump; `make check-power-place-fault` shows it failing on a cut activity table |
@@ -275,6 +314,7 @@ Other targets:
 | `make views` | the hand-off views of the signed-off database into build/views, each read back by a second tool |
 | `make repair-census` | repair buffers and tie cells of a final database by cause (a report) |
 | `make antenna-strict` | the kit's antenna deck without the diode credit, on the GDS before fill |
+| `make drc-recommended` | the kit's recommended rules TM2.bR, MIM.gR and npn13G2.bR (with the rest of their tables) on the finished GDS, TM2.bR with its separation check transparent; `make check-drc-recommended-fault` shows it failing on two 10 um TopMetal2 lines 3 um apart |
 
 The main line is checked beside the lock of release 2.0, which holds the limits file, the testbench
 and its cases. Each earlier release was signed off beside the lock of its time, which held only its
