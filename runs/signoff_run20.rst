@@ -103,7 +103,8 @@ The rate check (4.057 and 4.060 cycles a hit), reset simulation, clock report, h
 utilization, current density (0 segments over), scan flush, spare check, recommended-rule check (0
 markers), power breakdown and idle power (12.032 mW, run 19: 11.961 mW) passed. The strict antenna deck failed with 24 markers: the input gates
 of three cells, each reported on Metal4, Metal5, TopMetal1 and TopMetal2, at antenna ratios of
-200.06, 200.28 and 200.62 against 200 (the flip-flops ``drain_pixels[58]`` of the crossbar and
+200.06, 200.28 and 200.62 against 200 (the cells whose outlines hold the markers are the
+flip-flops ``drain_pixels[58]`` of the crossbar and
 ``judged_line[285]`` of the filter, and the gate ``_44014_`` of the filter's line assembly). Run 19
 had none. Sign-off's antenna check and DRC passed.
 

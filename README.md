@@ -207,10 +207,10 @@ the pass with the core ring's supplies 5.0 um apart; tb/pending lists what they 
   inputs and 1 output, and electrical passes 19 of 19.
 - Open: the strict antenna deck (`make antenna-strict`) fails on run 20 with 24 markers: the
   input gates of three cells, each reported on Metal4, Metal5, TopMetal1 and TopMetal2, at antenna
-  ratios of 200.06, 200.28 and 200.62 against 200 (the flip-flops
+  ratios of 200.06, 200.28 and 200.62 against 200 (the cells whose outlines hold the markers are the flip-flops
   `u_core.u_accumulator.u_crossbar.drain_pixels[58]` and
   `u_core.u_peak_path.u_filter.judged_line[285]` and the gate `_44014_` of the filter's line
-  assembly). Sign-off's antenna check and the kit's deck pass them. Run 19 had none; the run does not
+  assembly). Sign-off's antenna check passes them. Run 19 had none; the run does not
   tell whether the ECO's second round or the new routing of the whole chip made them, and they were
   not repaired.
 - Open: power. Run 20 draws 87.53 mW on the workload (run 19: 87.59 mW, run 18: 87.62 mW), 1.35 mW
