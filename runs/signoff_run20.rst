@@ -97,16 +97,16 @@ parasitics. Run 20's tree was built from its own placement and routed without th
 pin access, and the run does not separate the effect of either from the ring's. Core skew at the
 slow corner is 0.510 ns against the 0.6 ns limit.
 
-The project's scripts ran on the final database at 5bd1a60 (``make scripts`` with the sign-off
-run's parasitics, IR folder and power table, started beside the scripts stage of ``make signoff``).
-The rate check (4.057 and 4.060 cycles a hit), reset simulation, clock report, hold-buffer area,
+The scripts stage of ``make signoff`` ran on the final database at 5bd1a60, and a ``make scripts``
+started beside it on the same inputs gave the same figures. The rate check (4.057 and 4.060 cycles a hit), reset simulation, clock report, hold-buffer area,
 utilization, current density (0 segments over), scan flush, spare check, recommended-rule check (0
 markers), power breakdown and idle power (12.032 mW, run 19: 11.961 mW) passed. The strict antenna deck failed with 24 markers: the input gates
 of three cells, each reported on Metal4, Metal5, TopMetal1 and TopMetal2, at antenna ratios of
 200.06, 200.28 and 200.62 against 200 (the cells whose outlines hold the markers are the
 flip-flops ``drain_pixels[58]`` of the crossbar and
 ``judged_line[285]`` of the filter, and the gate ``_44014_`` of the filter's line assembly). Run 19
-had none. Sign-off's antenna check and DRC passed.
+had none. Sign-off's antenna check and DRC passed. The views passed, and ``make signoff`` exited
+with status 1 on the strict antenna deck.
 
 3 Not run or not met
 ====================
