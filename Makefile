@@ -25,8 +25,10 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 # The function checks run first and the flow after them, so that neither slows
 # the other's timed runs; each signoff run gets its own output folder. The
-# recommended-rule check is shown failing on its bad input, which needs no build.
-ci: ci-function rate check-drc-recommended-fault ci-place
+# recommended-rule check is shown failing on its bad input, and the routing
+# stages' antenna margin is checked on the kit's LEFs and shown failing on a
+# bad one; these need no build.
+ci: ci-function rate check-drc-recommended-fault check-antenna-margin check-antenna-margin-fault ci-place
 
 ci-function:
 	signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci-function

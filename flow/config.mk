@@ -135,6 +135,15 @@ export SETUP_SLACK_MARGIN     = 0.20
 # Routing and finish
 # ============================================================================
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_start.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_antenna_end.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/route_antenna_start.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_antenna_end.tcl
+
+# Antenna checks and repairs in global routing, detailed routing and the
+# post-route ECO run to ratios this many percent under the kit's, for the
+# reason given in antenna_margin.tcl: 10% is twenty times the largest
+# difference seen between the checker and the deck.
+export ANTENNA_RATIO_MARGIN   = 10
 
 # Plain fill only: decap cells break Metal1 spacing (M1.b) in the kit's deck.
 export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

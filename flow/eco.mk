@@ -19,7 +19,8 @@ ORFS_ECO = $(ORFS) FLOW_VARIANT=eco ECO_BASE=$(abspath $(FLOW_RESULT))
 eco: $(FLOW_ECO_RESULT)/6_final.sdc
 
 $(FLOW_ECO_RESULT)/6_final.sdc: $(FLOW_RESULT)/6_final.odb flow/eco.tcl flow/clock_tree.tcl \
-                                 flow/pre_global_route.tcl flow/port_layer.tcl
+                                 flow/pre_global_route.tcl flow/port_layer.tcl \
+                                 flow/antenna_margin.tcl
 	mkdir -p $(FLOW_ECO_RESULT)
 	ln -sf $(abspath $(FLOW_ECO_NETLIST)) $(FLOW_ECO_RESULT)/1_2_yosys.v
 	$(ORFS_ECO) ECO_ROUND=1 RUN_SCRIPT=$(FLOW_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run

@@ -345,7 +345,11 @@ step_done "detailed route"
 # Rerouted nets can break the antenna rules again, so diodes and a route
 # follow until the check is clean or three rounds have passed. The check
 # decides each round, because repair_antennas reports a repair even where it
-# found no violation, and a needless route costs seven minutes.
+# found no violation, and a needless route costs seven minutes. Check and
+# repair both run to the flow's antenna margin (antenna_margin.tcl), and the
+# kit's ratios come back before the database is written.
+source [file join [file dirname [file normalize [info script]]] antenna_margin.tcl]
+antenna_margin_apply
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas] == 0} {
     break
@@ -354,7 +358,11 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route {*}$route_args
   step_done "antenna round $round"
 }
-check_antennas -report_file $reports_dir/6_eco_antennas.log
+set antenna_misses [check_antennas -report_file $reports_dir/6_eco_antennas.log]
+if {$antenna_misses > 0} {
+  utl::warn FLW 983 "$antenna_misses nets over the antenna ratios less the margin, listed in 6_eco_antennas.log"
+}
+antenna_margin_restore
 if {[drt::detailed_route_num_drvs] > 0} {
   utl::warn FLW 969 "[drt::detailed_route_num_drvs] routing violations left, listed in 6_eco_drc.rpt"
 }

@@ -86,3 +86,34 @@ picture-route:
 # Any other ORFS target, for example flow-clean_place or flow-gui_place
 flow-%:
 	$(ORFS) $*
+
+# ----------------------------------------------------------------------------
+# Antenna margin
+# ----------------------------------------------------------------------------
+# The routing stages' antenna margin (antenna_margin.tcl) applied and restored
+# on the kit's LEFs, and shown failing on a cell LEF with a pin whose
+# diffusion lies below the step of the kit's diffusion-dependent ratios,
+# which the margin cannot lower.
+ANTENNA_MARGIN_WORK = $(BUILD)/antenna_margin
+ORFS_MARGIN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+                WORK_HOME=$(abspath $(ANTENNA_MARGIN_WORK)) RUN_SCRIPT=$(abspath flow/antenna_margin_check.tcl)
+
+.PHONY: check-antenna-margin check-antenna-margin-fault
+
+check-antenna-margin:
+	@mkdir -p $(ANTENNA_MARGIN_WORK)
+	$(ORFS_MARGIN) RUN_LOG_NAME_STEM=antenna_margin run > $(ANTENNA_MARGIN_WORK)/pass.log 2>&1 || true
+	@grep "^antenna-margin:" $(ANTENNA_MARGIN_WORK)/pass.log || echo "antenna-margin: no verdict in the log"
+	@grep -q "^antenna-margin: PASS" $(ANTENNA_MARGIN_WORK)/pass.log
+
+check-antenna-margin-fault:
+	@mkdir -p $(ANTENNA_MARGIN_WORK)
+	sed '0,/ANTENNADIFFAREA [0-9.]*/s//ANTENNADIFFAREA 0.1/' $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  > $(ANTENNA_MARGIN_WORK)/small_diffusion.lef
+	@grep -q "ANTENNADIFFAREA 0.1 " $(ANTENNA_MARGIN_WORK)/small_diffusion.lef
+	$(ORFS_MARGIN) SC_LEF=$(abspath $(ANTENNA_MARGIN_WORK))/small_diffusion.lef RUN_LOG_NAME_STEM=antenna_margin_fault run \
+	  > $(ANTENNA_MARGIN_WORK)/fault.log 2>&1 || true
+	@if grep -q "FLW-0980.*0.1 um2 of diffusion" $(ANTENNA_MARGIN_WORK)/fault.log && \
+	    ! grep -q "^antenna-margin: PASS" $(ANTENNA_MARGIN_WORK)/fault.log; then \
+	  echo "check-antenna-margin-fault: the margin check failed on the small diffusion, as it must"; \
+	else echo "check-antenna-margin-fault: the margin check did not fail on the small diffusion"; exit 1; fi

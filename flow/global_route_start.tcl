@@ -6,6 +6,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/pre_global_route.tcl
 source $flow_dir/sram_diodes.tcl
 
+# The stage's antenna repair and check run to the flow's antenna margin, up to
+# route_antenna_end.tcl.
+source $flow_dir/antenna_margin.tcl
+antenna_margin_apply
+
 # Run 12's tree routed its channel branches round the SRAM ends, and global
 # routing ended with 14 overflows in three gcells at the corners of bank 3 and
 # bank 7 (the channel mouth at (1062, 1487) and the south ends at (1062, 1350)
