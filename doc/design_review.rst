@@ -6,8 +6,9 @@ The plan was reviewed against the requirements alone, by working concrete cases 
 operation, limits and mode changes, and budgets. A second review of the plan added R12 to R14, and
 R15 was found during implementation. C1 came from a review of the constraints after run 9, and S1 to
 S5 from a review of the spare-cell plan for release 1.1 (PLYWOOD-BDD Design Plan, section 11); S6
-was found on the first closing run of release 1.1 (run 12 of the run table), and S7 by the kit's
-recommended rules on the GDS of release 2.0 at commit 739717b. E1 to E4 came from a
+was found on the first closing run of release 1.1 (run 12 of the run table), S7 by the kit's
+recommended rules on the GDS of release 2.0 at commit 739717b, and S8 by the stricter antenna deck
+on run 20's GDS. E1 to E4 came from a
 review of the plan for revision 2, the metal-only change on release 1.1 (PLYWOOD-BDD Design Plan,
 section 12). P1 to P8 came from a review of the power plan for release 2.0 (PLYWOOD-BDD Design Plan,
 section 13). Each finding is listed below with its failing case, its severity, the fix or the reason
@@ -118,6 +119,13 @@ bank models are described in PLYWOOD-BDD Bank Models.
           commit 739717b. The kit's deck as shipped shields
           each wide line's edge by its own copy and reports
           none, so sign-off passed.
+   S8     Every antenna repair in the flow stops when         serious   Global routing, detailed routing and the post-      make antenna-strict: 24 markers on run
+          OpenROAD's checker finds no violation, and the                route ECO check and repair to antenna ratios 10%    20's GDS, 0 on run 21's; make check-
+          kit's deck without diode credit reads up to 0.5%              under the kit's, restored before each database is   antenna-margin and make check-antenna-
+          more than the checker near the limit, so a net at             written (PLYWOOD-BDD Design Plan, section 10.4).    margin-fault; sign-off's antenna check
+          199.9 by the checker reaches the GDS at 200.6. Run
+          20 left 24 markers on three gates (make antenna-
+          strict).
    E1     A read of REVISION or STATUS reaches the payload    serious   The ECO moves the D pins of the first payload       sign-off's equiv against the patched
           register through existing gates, so an ECO that               register's bits 2:0 onto spare outputs (a mux, an   synthesis, the revision 2 bench
           moves only spare pins still reads 0x01 and never              XNOR and an AND) and lists each moved pin; the      (``+test=late``) on the ECO netlist in

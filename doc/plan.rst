@@ -443,7 +443,10 @@ flush, the four-state reset simulation, current density, the antennas under the 
 without its diode credit, and the kit's recommended rules TM2.bR, MIM.gR and npn13G2.bR on the finished GDS (``make
 drc-recommended``). Its TM2.bR check runs with the deck's shielding off: as shipped, the deck finds
 no two wide lines too close, and the sign-off run reported no marker on a core ring that broke the
-rule. ``make signoff`` builds the routed database, repairs it in the two ECO
+rule. Global routing, detailed routing and the post-route ECO check and repair antennas to ratios
+10% under the kit's (``ANTENNA_RATIO_MARGIN``), since the kit's deck without diode credit reads up to
+0.5% more than OpenROAD's checker on the nets nearest the limit, and sign-off's antenna check and the
+stricter deck then judge the kit's own ratios. ``make signoff`` builds the routed database, repairs it in the two ECO
 rounds, adds seal ring and fill, runs the whole sign-off with ``--record``, then the scripts, and
 builds the hand-off views. Its first full pass is run 9, and the release run is run 10 (PLYWOOD-BDD
 Runs).

@@ -38,6 +38,8 @@ did not reach.
    20a  4467daa   grt      --           --           --         --      --        --     --           ``signoff_run20.rst``
    20b  b2e7024   signoff  --           --           --         --      0         0      52.73%       ``signoff_run20.rst``
    20   5bd1a60   signoff  +0.121       0.000        met        +0.036  0         0      52.73%       ``signoff_run20.rst``
+   21a  9a00c3f   eco      --           --           --         --      --        --     --           ``signoff_run21.rst``
+   21   9a00c3f   signoff  +0.203       0.000        met        +0.030  0         0      52.74%       ``signoff_run21.rst``
    ===  ========  =======  ===========  ===========  =========  ======  ========  =====  ===========  ============================
 
 Run 1 used the RTL of commit 0d5f51c with the accumulator and peak path as committed later in
@@ -64,7 +66,7 @@ development run of revision 2, the metal-only ECO on release 1.1 (its figures ar
 the fea44a3 result, whose one DRC marker was a same-net Metal2 spacing in the new wiring; the ECO has
 no global route of its own over the whole chip). Run 15 is the closing run of release 1.2: ``make
 signoff`` from a clean clone of 0fa6b16 building release 1.1 and revision 2 and signing off both; its
-row gives revision 2, whose figures equal release 1.1's in the same run. Run 16 is the power baseline of the main line with revision 2 folded in and no power change: the flow to the routed database (base variant, no post-route ECO) and sign-off's power check on it (88.883 mW); its timing was not signed off, and its DRC and overflow are the router's. Run 17 is the first full pass with release 2.0's clock gates; its slack is the placed database's at the slow corner with ideal clocks (``make timing-place``; run 16's placement gave +0.595 ns), and the run stopped in the tree stage, where the global router failed with GRT-0183 on a clock net below bank 3's gate (README, release 2.0). Run 18 is release 2.0's first full pass to sign-off, with the mended filter and the tree stage that moves channel gates to the mouth and splits widely spread gates (files of abfaede, run in steps); it failed sign-off on clock fanout and on the power goal, and its slack is sign-off's worst over both modes and three corners. Run 19 is ``make signoff`` at 6a20183 from run 18's placement with the clock fanout split; every check passed but the power goal. Run 20 is ``make signoff`` on a machine with no earlier build with the core ring's supplies 5.0 um apart: run 20a stopped in global routing (DRT-9419 in hold repair), run 20b went on from its tree without the global router's pin access and failed sign-off on one SRAM input's slew (its sign-off was stopped before DRC ended, so it has no slack of its own), and run 20 is the ECO's second round on run 20b's first round and the rest of ``make signoff`` at 5bd1a60; every check passed but the power goal. Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
+row gives revision 2, whose figures equal release 1.1's in the same run. Run 16 is the power baseline of the main line with revision 2 folded in and no power change: the flow to the routed database (base variant, no post-route ECO) and sign-off's power check on it (88.883 mW); its timing was not signed off, and its DRC and overflow are the router's. Run 17 is the first full pass with release 2.0's clock gates; its slack is the placed database's at the slow corner with ideal clocks (``make timing-place``; run 16's placement gave +0.595 ns), and the run stopped in the tree stage, where the global router failed with GRT-0183 on a clock net below bank 3's gate (README, release 2.0). Run 18 is release 2.0's first full pass to sign-off, with the mended filter and the tree stage that moves channel gates to the mouth and splits widely spread gates (files of abfaede, run in steps); it failed sign-off on clock fanout and on the power goal, and its slack is sign-off's worst over both modes and three corners. Run 19 is ``make signoff`` at 6a20183 from run 18's placement with the clock fanout split; every check passed but the power goal. Run 20 is ``make signoff`` on a machine with no earlier build with the core ring's supplies 5.0 um apart: run 20a stopped in global routing (DRT-9419 in hold repair), run 20b went on from its tree without the global router's pin access and failed sign-off on one SRAM input's slew (its sign-off was stopped before DRC ended, so it has no slack of its own), and run 20 is the ECO's second round on run 20b's first round and the rest of ``make signoff`` at 5bd1a60; every check passed but the power goal. Run 21 is ``make signoff`` from a clean clone of 9a00c3f with an empty build folder, in one command, with the routing stages' antenna margin; every check passed but the power goal, and every project script passed. Run 21a tried the margin first from run 20's global routing database through detailed routing, the ECO and the strict antenna deck (0 markers), in a scratch folder; it has no sign-off figures. Run 8 was a flow run of the frozen RTL without the register slice, used only to try the
 fill script; it decided nothing and has no record. From run 3 on, the flow times
 ``constraints/flow.sdc`` and stitches the four scan chains; the figures are the same against
 ``constraints/func.sdc``.

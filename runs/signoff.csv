@@ -3,19 +3,19 @@ plywood,bench_cycles_per_hit,4.007
 plywood,bench_drain_cycles,96.21
 plywood,bench_hit_fifo_words,261
 plywood,bench_peaks_per_hit,0.243
-plywood,cell_area_um2,899423
+plywood,cell_area_um2,899716
 plywood,core_area_um2,3.53117e+06
 plywood,die_area_um2,6.79077e+06
 plywood,excepted_endpoints,168
 plywood,exceptions,12
-plywood,hold_slack_ns,0.036468
+plywood,hold_slack_ns,0.030156
 plywood,max_delays_ns,7
 plywood,period_ns,7.299
-plywood,power_mw,87.5342
-plywood,setup_slack_ns,0.121101
+plywood,power_mw,87.5446
+plywood,setup_slack_ns,0.203322
 plywood,synth_cells,32189
 plywood,timed_endpoints,42150
-plywood,wire_length_um,2.99971e+06
+plywood,wire_length_um,3.00003e+06
 plywood-rev2,bench_cycles_per_hit,4.007
 plywood-rev2,bench_drain_cycles,96.22
 plywood-rev2,bench_hit_fifo_words,261

@@ -7,9 +7,9 @@ sub-pixel centroid record. The chip has a 137 MHz core clock, a 50 MHz I/O clock
 72 pads and about 42,200 standard cells as placed, 719 of them spare cells for fixes in metal (16 in
 use since revision 2), on a die of 2.49 x 2.73 mm.
 
-<img src="runs/pictures/route_run20.png" width="300" alt="routed chip, run 20"> <img src="runs/pictures/route_run13.png" width="300" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="300" alt="spare groups, run 13"> <img src="runs/pictures/branches_run15.png" width="225" alt="revision 2 wiring, run 15">
+<img src="runs/pictures/route_run21.png" width="300" alt="routed chip, run 21"> <img src="runs/pictures/route_run13.png" width="300" alt="routed chip, run 13"> <img src="runs/pictures/spares_run13.png" width="300" alt="spare groups, run 13"> <img src="runs/pictures/branches_run15.png" width="225" alt="revision 2 wiring, run 15">
 
-The first picture is the main line, release 2.0, after routing and the ECO in run 20. The others
+The first picture is the main line, release 2.0, after routing and the ECO in run 21. The others
 show the release 1.1 database (run 13) after routing and the ECO: hit FIFO
 and peak FIFO at the top, the eight accumulator banks in two columns with their channels, and the
 logic in the spine and the south; then the 43 spare groups (green) over the Metal2 routing; last,
@@ -72,21 +72,20 @@ trees met both limits with margin (runs/signoff_run13.rst, doc/design_review.rst
 
 ## Targets and measured results
 
-The table gives each target of the specification against the main line, release 2.0, in run 20
-(`make signoff` at commit 5bd1a60 on a machine with no earlier build, in three steps,
-runs/signoff_run20.rst), which is not
-signed off, and against release 1.2
+The table gives each target of the specification against the main line, release 2.0, in run 21
+(`make signoff` in a clean clone of commit 9a00c3f with an empty build folder, in one command that
+exited with status 0, runs/signoff_run21.rst), which is not signed off, and against release 1.2
 (revision 2), the signed-off release, in run 15 (`make signoff` in a clean clone of 0fa6b16 beside
 the locked limits, runs/signoff_run15.rst). Release 1.1's figures equal release 1.2's except where
 the release 1.1 table above says otherwise. Slack is sign-off's worst over both modes and three
 corners with extracted parasitics.
 
-| Target | Specification | Main line, release 2.0 (run 20) | Release 1.2 (run 15) |
+| Target | Specification | Main line, release 2.0 (run 21) | Release 1.2 (run 15) |
 |---|---|---|---|
 | sign-off | `SIGNOFF PASS` | **miss:** `SIGNOFF OPEN`, 28 passed, goals open on power alone (listed in tb/pending); the run wrote the record (`--record`) | `SIGNOFF PASS`, 30 passed |
-| core clock | 137 MHz (7.299 ns) | setup +0.121 ns | setup +0.062 ns |
+| core clock | 137 MHz (7.299 ns) | setup +0.203 ns | setup +0.062 ns |
 | I/O clock | 50 MHz (20 ns) | met within the same figure | met within the same figure |
-| hold, extracted | 0 | +0.036 ns, fast corner | +0.026 ns, fast corner |
+| hold, extracted | 0 | +0.030 ns, fast corner | +0.026 ns, fast corner |
 | function | doc/interface.rst | bench 12 runs (16 items), equivalence 6 of 6, gate simulation 24 of 24 | bench 12 runs with `late` (15 cases), equivalence with the patched synthesis, gate simulation 24 of 24 |
 | cycles per hit (workload) | at most 4.1 | 4.007 | 4.007 |
 | cycles per hit at 0.67 peaks a hit, three in each group of `FILTER_WIDTH` columns (`make rate`) | at most 4.1 | 4.057 (width 8), 4.060 (width 16) | not measured; the main line before the filter's mend (137211c) gives 4.234 (width 8) |
@@ -94,20 +93,20 @@ corners with extracted parasitics.
 | coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) |
 | mutants | 85% of 30, 70% of 20 | passes, three known survivors | passes, three known survivors (doc/plan.rst section 10.2) |
 | die outline | 2,491.68 x 2,725.38 um (goal `die_area_um2`) | 6,790,775 um2 | 6,790,775 um2 |
-| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,662 | 42,173, 16 spares in use |
-| utilization | 52% | 52.73% | 52.04% |
+| cells as placed | about 31,000 (first estimate); 43,070 (corrected plan with spares, doc/plan.rst section 7.3) | 42,692 | 42,173, 16 spares in use |
+| utilization | 52% | 52.74% | 52.04% |
 | spare cells | every logic cell within the plan's distance of each kind (doc/plan.rst section 11) | every logic cell within 290 um | miss: 703 spares left; six kinds in the south over 290 um (worst a nand2, 455 um) |
 | global route overflow, detailed route | none, no violation | 0, 0 | ECO route 0 violations; routing check passes |
-| slew, capacitance, fanout | Liberty limits | met (electrical 19 of 19; run 20's first sign-off missed one SRAM input's slew by 0.6 ps, which the ECO's second round now buffers) | met |
-| insertion delay | at most 3.5 ns | 3.141 ns core, 1.386 ns I/O (slow) | 2.859 ns core, 1.593 ns I/O (slow) |
-| clock skew | 0.6 ns core, 0.8 ns I/O | 0.510 ns core, 0.172 ns I/O (slow, common path credited) | 0.454 ns core, 0.179 ns I/O (slow, common path credited) |
-| hold buffers | under 8% of cell area | 2.45% (1,347 flow hold buffers, no ECO hold cells) | 2.43% (1,302 delay cells; the ECO's hold cells were not counted then) |
+| slew, capacitance, fanout | Liberty limits | met (electrical 19 of 19; the ECO's second round buffered 5 SRAM inputs over their target) | met |
+| insertion delay | at most 3.5 ns | 3.131 ns core, 1.384 ns I/O (slow) | 2.859 ns core, 1.593 ns I/O (slow) |
+| clock skew | 0.6 ns core, 0.8 ns I/O | 0.537 ns core, 0.171 ns I/O (slow, common path credited) | 0.454 ns core, 0.179 ns I/O (slow, common path credited) |
+| hold buffers | under 8% of cell area | 2.46% (1,358 flow hold buffers, no ECO hold cells) | 2.43% (1,302 delay cells; the ECO's hold cells were not counted then) |
 | static IR drop | at most 3% | 0.61% (worst rail) | 0.47% / 0.42% |
-| power | on the workload; release 2.0's own goal at most 79.2 mW | **miss:** 87.53 mW, typical corner; idle 12.03 mW | 88.08 mW, typical corner; idle 36.74 mW |
+| power | on the workload; release 2.0's own goal at most 79.2 mW | **miss:** 87.55 mW, typical corner; idle 12.03 mW | 88.08 mW, typical corner; idle 36.74 mW |
 | current density | technology LEF limits | 0 segments over | 0 segments over |
 | scan flush | all four chains | pass | pass, chains of 2,654, 2,653, 2,653 and 235 |
 | reset simulation | no control output unknown | pass on the final netlist | pass on the final netlist |
-| antennas, kit deck without diode credit | ratio at most 200 | **miss:** 24 markers, the gates of three cells at ratios 200.06 to 200.62 (`make antenna-strict`, run 20) | 0 markers; `check_antennas` 0 nets |
+| antennas, kit deck without diode credit | ratio at most 200 | 0 markers (`make antenna-strict`); `check_antennas` 0 nets | 0 markers; `check_antennas` 0 nets |
 | DRC with density | clean | clean, fill and seal ring in | clean, fill and seal ring in |
 | kit's recommended rules TM2.bR, MIM.gR, npn13G2.bR (`make drc-recommended`) | no marker | 0 markers | **miss:** TM2.bR (`plywood:drc:rule/TM2.bR`): the same core ring, its lines 3.0 um apart, gave 2 markers on the main line at 739717b; this check was not run on release 1.2's GDS |
 | LVS | clean | 24 of 24 items | 24 of 24 items |
@@ -149,8 +148,9 @@ Release 2.0 (doc/plan.rst section 13) is the main line: a new mask set with revi
 and at least 10% less workload power (at most 79.2 mW, goal `power_mw` in signoff/plywood.toml),
 with every other target held. It is not signed off, and release 1.2 stays the signed-off release.
 Run 18 (runs/signoff_run18.rst) is its first full pass to sign-off, run 19
-(runs/signoff_run19.rst) the pass with the clock fanout split, and run 20 (runs/signoff_run20.rst)
-the pass with the core ring's supplies 5.0 um apart; tb/pending lists what they leave open.
+(runs/signoff_run19.rst) the pass with the clock fanout split, run 20 (runs/signoff_run20.rst)
+the pass with the core ring's supplies 5.0 um apart, and run 21 (runs/signoff_run21.rst) the pass
+with the routing stages' antenna margin; tb/pending lists what they leave open.
 - Done: revision 2 is the main line. eco/revision2.patch is folded into the RTL, the reference model
   and design.json; the testbench and its cases are the locked ones (`make vectors` writes the cases
   unchanged), with twelve runs, `late` included. The revision 2 ECO (eco/ and
@@ -205,18 +205,28 @@ the pass with the core ring's supplies 5.0 um apart; tb/pending lists what they 
   target after the first round's routing, and buffers it (commit 5bd1a60). Run 20's first sign-off
   read 0.5958 ns at the peak FIFO's `A_DIN[11]` against 0.5952 ns; the second round buffered 4 SRAM
   inputs and 1 output, and electrical passes 19 of 19.
-- Open: the strict antenna deck (`make antenna-strict`) fails on run 20 with 24 markers: the
-  input gates of three cells, each reported on Metal4, Metal5, TopMetal1 and TopMetal2, at antenna
-  ratios of 200.06, 200.28 and 200.62 against 200 (the cells whose outlines hold the markers are the flip-flops
-  `u_core.u_accumulator.u_crossbar.drain_pixels[58]` and
-  `u_core.u_peak_path.u_filter.judged_line[285]` and the gate `_44014_` of the filter's line
-  assembly). Sign-off's antenna check passes them. Run 19 had none; the run does not
-  tell whether the ECO's second round or the new routing of the whole chip made them, and they were
-  not repaired.
-- Open: power. Run 20 draws 87.53 mW on the workload (run 19: 87.59 mW, run 18: 87.62 mW), 1.35 mW
-  below run 16 (88.883 mW, the main line before the gates) against the 79.2 mW goal. The gates took 4.45 mW from the flip-flops, and the
+- Done: every antenna check and repair in the flow (global routing, detailed routing and both
+  rounds of the post-route ECO) runs to ratios 10% under the kit's (`ANTENNA_RATIO_MARGIN`,
+  flow/antenna_margin.tcl), and each stage writes its database with the kit's own ratios, which
+  sign-off's antenna check reads. OpenROAD's checker and the kit's deck without diode credit read
+  different ratios on the same net: on run 20 the deck gave 24 markers on three gates at 200.06
+  to 200.62 against 200, where the checker read 199.10 to 199.90, and every repair had stopped at
+  the checker's limit. `repair_antennas -ratio_margin` lowers only the per-layer ratios, not the
+  cumulative metal ratio that binds here, so the margin lowers the technology's ratios in memory
+  for the stage. The kit's diffusion-dependent ratios have no Tcl setter and stay as they are,
+  which holds the margin only while no pin has diffusion under their 0.16 um2 step; the script
+  stops on any LEF that has one. `make check-antenna-margin` (in CI) checks the lowered and restored
+  ratios on the kit's LEFs, and `make check-antenna-margin-fault` (in CI) shows it failing on a
+  pin with 0.1 um2 of diffusion. Run 21, `make signoff` in a clean clone of 9a00c3f with an empty
+  build folder, gives 0 markers under the strict deck with 693 diodes (run 20: 673), and every
+  sign-off check passes but the power goal (`SIGNOFF OPEN plywood (not signed off): 28 passed;
+  open: goals`): setup +0.203 ns, hold +0.030 ns, core insertion 3.131 ns and skew 0.537 ns (slow),
+  DRC and LVS clean. Every project script and the views pass, and `make signoff` exits with status
+  0.
+- Open: power. Run 21 draws 87.55 mW on the workload (run 20: 87.53 mW, run 19: 87.59 mW, run 18:
+  87.62 mW), 1.34 mW below run 16 (88.883 mW, the main line before the gates) against the 79.2 mW goal. The gates took 4.45 mW from the flip-flops, and the
   gated branches' own trees added 3.67 mW to the clock network; the eight bank gates are open 98.5%
-  of the workload and their branches draw 10.18 mW. Idle, the chip draws 12.03 mW (run 20; 11.96 mW in run 19) against 36.88 mW.
+  of the workload and their branches draw 10.18 mW. Idle, the chip draws 12.03 mW (runs 20 and 21; 11.96 mW in run 19) against 36.88 mW.
   The plan's other sources were not tried, no RTL freeze is declared for release 2.0, and the outline
   stays release 1.2's.
 
@@ -289,7 +299,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/plywood.toml --only lock,design,bench,coverage,mutants` (the twelve
 runs of the locked testbench, `late` included), the rate check (`make rate`), the recommended-rule
-check on its bad input (`make check-drc-recommended-fault`), the flow through placement, `signoff run --early`
+check on its bad input (`make check-drc-recommended-fault`), the antenna margin's check on the
+kit's LEFs and on a bad one (`make check-antenna-margin`, `make check-antenna-margin-fault`), the
+flow through placement, `signoff run --early`
 on the placed database, the floorplan check and the spare check.
 Other targets:
 
@@ -314,6 +326,7 @@ Other targets:
 | `make views` | the hand-off views of the signed-off database into build/views, each read back by a second tool |
 | `make repair-census` | repair buffers and tie cells of a final database by cause (a report) |
 | `make antenna-strict` | the kit's antenna deck without the diode credit, on the GDS before fill |
+| `make check-antenna-margin` | the routing stages' antenna margin (flow/antenna_margin.tcl) applied to and restored from the kit's LEFs; `make check-antenna-margin-fault` shows it failing on a cell LEF with a pin diffusion below the step of the kit's diffusion-dependent ratios |
 | `make drc-recommended` | the kit's recommended rules TM2.bR, MIM.gR and npn13G2.bR (with the rest of their tables) on the finished GDS, TM2.bR with its separation check transparent; `make check-drc-recommended-fault` shows it failing on two 10 um TopMetal2 lines 3 um apart |
 
 The main line is checked beside the lock of release 2.0, which holds the limits file, the testbench
